@@ -19,10 +19,10 @@ all: place
 -include flow/flow.mk
 -include flow/backend.mk
 
-# Function: lock, design, bench and mutant checks of the sign-off command,
+# Function: lock, design, bench, coverage and mutant checks of the sign-off command,
 # then the unit tests and the four-state reset check
 test:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
 	$(MAKE) unit
 
 unit: lane-test regs-test model-test fourstate fourstate-selftest

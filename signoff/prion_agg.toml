@@ -74,3 +74,14 @@ from = ["cfg_rst_n", "u_reset.core_reset_n"]
 to = ["u_reg_core.reset_sync.stage_first", "u_reg_port.core_reset_sync.stage_first"]
 modes = ["shift"]
 reason = "every flop loads its scan input while shifting, so neither reset is used. Both reset crossings are checked in func"
+
+# Coverage
+[[coverage.exclude]]
+module = "agg_reg_core"
+text = ["default: begin"]
+reason = "state is two bits and is only ever loaded with IDLE, FLUSH or DONE, so code 3 cannot be reached after reset"
+
+[[coverage.exclude]]
+module = "agg_reg_port"
+text = ["default: begin"]
+reason = "state is three bits and is only ever loaded with the six named codes, so codes 6 and 7 cannot be reached after reset"

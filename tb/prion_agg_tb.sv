@@ -2505,6 +2505,44 @@ module prion_agg_tb;
       send(4'd14, newcomer, 0, 1'b0, KIND_EVICT, 2);
     end
 
+    // Three contributions build the largest finite FP32 value of either sign
+    // (0x7F7F_FFFF), and the fourth adds half an ulp, more, less or minus half
+    // an ulp. The sum then rounds up to infinity without a carry out of the
+    // mantissa, or stays finite.
+    note("rounding at the largest finite value");
+    write_mask(15, 32'h1f);
+    core_step();
+    for (int v = 0; v < 16; v++) begin
+      first[v] = {v[0], 15'h7f7f};
+      second[v] = {v[0], 15'h7b7f};
+      third[v] = {v[0], 15'h777f};
+    end
+    for (int shift = 0; shift < 2; shift++) begin
+      logic [15:0] fourth [16];
+      logic [15:0] near [4];
+      near = '{16'h7300, 16'h7380, 16'h72ff, 16'hf300};
+      for (int v = 0; v < 16; v++)
+        fourth[v] = near[(v / 2 + shift) % 4] ^ {v[0], 15'h0000};
+
+      next_slots(4'd15, a, b);
+      key = colliding_index(4'd15, a, b);
+      other = colliding_index(4'd15, a, b);
+      newcomer = colliding_index(4'd15, a, b);
+      send_data(4'd15, key, 0, 1'b0, lanes(first), KIND_ACK, 3);
+      send_data(4'd15, key, 1, 1'b0, lanes(second), KIND_ACK, 3);
+      send_data(4'd15, key, 2, 1'b0, lanes(third), KIND_ACK, 2);
+      send_data(4'd15, key, 3, 1'b0, lanes(fourth), KIND_ACK, 3);
+      send(4'd15, other, 0, 1'b0, KIND_ACK, 2);
+      send(4'd15, newcomer, 0, 1'b0, KIND_EVICT, 3);
+
+      next_slots(4'd14, a, b);
+      key = colliding_index(4'd14, a, b);
+      send_data(4'd14, key, 0, 1'b0, lanes(first), KIND_ACK, 2);
+      send_data(4'd14, key, 1, 1'b0, lanes(second), KIND_ACK, 2);
+      send_data(4'd14, key, 2, 1'b0, lanes(third), KIND_ACK, 2);
+      send_data(4'd14, key, 3, 1'b0, lanes(fourth), KIND_RESULT, 2);
+    end
+
     check_counters();
   endtask
 
