@@ -396,7 +396,8 @@ Its ten runs are:
        512 slots, the reused job number, the late flush at DC
    * - ``fp``
      - signed zeros, subnormal inputs, cancellation at the bottom of the
-       range, alignment by every distance, overflow, infinities, NaN, ties
+       range, alignment by every distance, overflow, infinities, NaN, ties,
+       and sums at the largest finite value that round up to infinity
    * - ``review``
      - the review cases a bench can show, and ages around powers of two of
        the count
@@ -406,12 +407,50 @@ Its ten runs are:
    * - ``random``
      - random gaps, a small key space, mask writes and resets
 
+Coverage
+~~~~~~~~
+
+The ten runs together reach 100% of the RTL's lines (376 of 376) and 100%
+of its branches (206 of 206), against a bar of 90% for each. These figures
+come from ``signoff run signoff/prion_agg.toml --only coverage`` on commit
+f378139, and ``make test`` now runs the check. On commit 91e7333 the same
+check gave 98.9% of lines (376 of 380) and 98.6% of branches (205 of 208).
+The one reachable miss was a sum that rounds up to infinity with no carry
+out of the mantissa, which needs the largest finite FP32 value and so three
+contributions at exponents 8 apart. The ``fp`` run now builds that value
+(0x7F7F_FFFF of either sign) and adds half an ulp, more, less and minus half
+an ulp, in an add that completes a slot and in one whose partial sums are
+evicted.
+
+Two default arms of state machines are excluded in
+``signoff/prion_agg.toml``, because in each the state register is loaded
+only with its named codes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Module
+     - Arm
+     - Why no input reaches it
+   * - ``agg_reg_core``
+     - ``default`` of the handshake state case
+     - two bits and three codes (``IDLE``, ``FLUSH``, ``DONE``), so code 3
+       never appears after reset
+   * - ``agg_reg_port``
+     - ``default`` of the handshake state case
+     - three bits and six codes, so codes 6 and 7 never appear after reset
+
+Line and branch coverage says nothing about the values on a covered line.
+The age compares, for example, are fully covered although the count never
+wraps in the bench (see below).
+
 Mutants
 ~~~~~~~
 
 The sign-off mutation check passes with 29 of 30 drawn mutants caught over
-all modules and 15 of 20 in control logic (commit 8d8086d). The survivors
-and why they stay:
+all modules and 15 of 20 in control logic (commit 8d8086d, and again on
+f378139 with the same survivors). The survivors and why they stay:
 
 * Three faults in the 24-bit wrap compares of the age logic change the
   result only when the block's stamp is below the occupant's, which needs
