@@ -320,6 +320,35 @@ abutted copies. The macros take 19,567 um2 (six 33.25 x 84 um and two
 16.72 x 84 um). The outline is set from the standard-cell area of the first
 synthesis, see ``runs/``.
 
+The outline at RTL freeze, from the floorplan stage of run R04:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Width x height (um)
+     - Area (um2)
+   * - Die
+     - 291.6 x 194.4
+     - 56,687
+   * - Core (rows)
+     - 291.6 x 193.86
+     - 56,530
+   * - Standard cells, synthesized netlist
+     -
+     - 9,450
+   * - Standard cells with scan flops and taps
+     -
+     - 10,466
+   * - Macros
+     -
+     - 19,567
+
+The synthesized cells and macros fill 51.3% of the core, and 53.1% once the
+flops are scan flops and the tap cells are in. The 53% target is taken at
+that second figure, because both are in place before any timing repair.
+
 Macros stand in columns, bank 0 flush with the north edge and bank 1
 mirrored against the south, with a channel of about 15 um between them.
 From west to east:
@@ -503,6 +532,16 @@ What they found and what had to be decided:
   at d = 3.
 * The mask is sampled once, at IN, and that value is used for the completion
   test at DC.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit fbf6131, the last commit that changed ``rtl/``.
+Coverage (100% of lines and branches) and the mutation check run in CI from
+commit f378139 on. From here an RTL change needs a reason from a report, a
+review finding or a failing test, and the commit that makes it names that
+reason. The open review finding OWN-3 (hash reach) is such a reason, and is
+not yet acted on.
 
 Integration
 -----------
