@@ -439,17 +439,17 @@ Its ten runs are:
 Coverage
 ~~~~~~~~
 
-The ten runs together reach 100% of the RTL's lines (376 of 376) and 100%
-of its branches (206 of 206), against a bar of 90% for each. These figures
-come from ``signoff run signoff/prion_agg.toml --only coverage`` on commit
-f378139, and ``make test`` now runs the check. On commit 91e7333 the same
-check gave 98.9% of lines (376 of 380) and 98.6% of branches (205 of 208).
-The one reachable miss was a sum that rounds up to infinity with no carry
-out of the mantissa, which needs the largest finite FP32 value and so three
-contributions at exponents 8 apart. The ``fp`` run now builds that value
-(0x7F7F_FFFF of either sign) and adds half an ulp, more, less and minus half
-an ulp, in an add that completes a slot and in one whose partial sums are
-evicted.
+The ten runs together reach 100% of the RTL's lines (376 of 376) and 100% of
+its branches (206 of 206), against a bar of 90% for each. These figures come
+from ``signoff run signoff/prion_agg.toml --only coverage`` on commit
+f378139, and again on 4f0635f, and ``make test`` now runs the check. On
+commit 91e7333 the same check gave 98.9% of lines (376 of 380) and 98.6% of
+branches (205 of 208). The one reachable miss was a sum that rounds up to
+infinity with no carry out of the mantissa, which needs the largest finite
+FP32 value and so three contributions at exponents 8 apart. The ``fp`` run
+now builds that value (0x7F7F_FFFF of either sign) and adds half an ulp,
+more, less and minus half an ulp, in an add that completes a slot and in one
+whose partial sums are evicted.
 
 Two default arms of state machines are excluded in
 ``signoff/prion_agg.toml``, because in each the state register is loaded
@@ -478,20 +478,33 @@ Mutants
 ~~~~~~~
 
 The sign-off mutation check passes with 29 of 30 drawn mutants caught over
-all modules and 15 of 20 in control logic (commit 8d8086d, and again on
-f378139 with the same survivors). The survivors and why they stay:
+all modules and 15 of 20 in control logic (commit 8d8086d, again on f378139,
+and on 4f0635f with ``signoff run signoff/prion_agg.toml --only
+lock,design,bench,coverage,mutants -j 4``, each time with the same six
+survivors). The survivors and why they stay:
 
-* Three faults in the 24-bit wrap compares of the age logic change the
-  result only when the block's stamp is below the occupant's, which needs
-  the count to pass 2^24 accepted blocks. That is about 30 minutes of bench
-  time, so the model test of the wrap covers it instead.
+* Three faults in the 24-bit wrap compares of the age logic (``equal`` stuck
+  at 0 over bits 9:8 and at bit 12 in ``wrap0_compare``, and bit 12 of the
+  occupant's stamp stuck at 0 in the ``equal`` term of ``wrap1_compare``)
+  can only turn a true "block stamp below occupant stamp" into false. That
+  compare is true only after the count has passed 2^24 accepted blocks,
+  which is 2^25 cycles at full rate. The bench simulates 27 to 41 us per
+  second in that check (about 25,000 ``clk`` cycles per second), so reaching
+  the wrap would take about 20 minutes of one run, against 40 seconds for
+  all runs together. We cannot preset the count from the bench instead,
+  because the bench must not reach inside the design (sign-off's design
+  check counts such places), and in the netlist runs the count is only a row
+  of flip-flop cells. The model test of the wrap covers the rule, and the
+  RTL compares are only exercised below the wrap.
 * An extra accumulator A read in the other bank (two faults) and a write
   buffer that reloads when there is no write do not change any output, as
   far as we can see: a read and a write on one macro are always at least two
   cycles from the next access, so the extra read only delays a buffered
   write into a cycle that no read uses, and a reloaded empty buffer is never
-  read. This is an argument, not a proof, because the check's own analysis
-  did not decide them.
+  read. If a core reset clears the buffer in that cycle, the write is lost,
+  but after a core reset every slot is allocated again from -0.0, so the old
+  word is never used. This is an argument, not a proof, because the check's
+  own analysis did not decide them.
 
 The age ranking is only exercised over the count's low 14 bits in the bench,
 and a late flush that never acts at all cannot be told at the ports from a
