@@ -153,6 +153,45 @@ foreach inst $crowded {
     puts "Split [$inst getName] ([llength $placed] loads) into $copies"
 }
 
+# Far loads
+# A tree buffer whose net reaches a load more than 45 um away drives every
+# load through that wire, and such nets came out up to 16 ps slower on global
+# routes than on placement estimates (the egress gate, 84 um from its
+# driver). Each far load gets a copy of its buffer, placed beside the buffer,
+# so that the long wire has a driver of its own.
+set far_reach [expr {45 * $dbu}]
+set far_loads {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] && ![string match *delaybuf_* [$inst getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        if {abs($load_x - $x) + abs($load_y - $y) > $far_reach} {
+            lappend far_loads [list $inst $iterm]
+        }
+    }
+}
+
+set copy 0
+foreach entry $far_loads {
+    lassign $entry inst iterm
+    incr copy
+    set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_far$copy]
+    set clone_net [odb::dbNet_create $block [[[$inst findITerm Y] getNet] getName]_far$copy]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect [[$inst findITerm A] getNet]
+    [$clone findITerm Y] connect $clone_net
+    $iterm connect $clone_net
+    $clone setLocation {*}[$inst getLocation]
+    $clone setPlacementStatus PLACED
+    puts "[[$iterm getInst] getName] gets its own copy of [$inst getName]"
+}
+
 unset_dont_use $other_flavours
 set_dont_use $dont_use_cells
 detailed_placement
@@ -162,14 +201,27 @@ estimate_parasitics -placement
 report_cts
 
 # Macros on the register tree
-# Each macro gets a clock buffer of its own beside its clock pin. Its input
-# goes to the tree net that brings the pin closest to 40 ps ahead of the
-# registers that drive the macro, which covers most of the macro inputs' hold
-# need at FF and stays inside the skew limit.
-set macro_lead 40.0
+# Each macro clock pin is driven by a buffer beside it, since the pin takes
+# 25 fF, and with the buffer at the tree end of a long wire the macros came
+# out up to 43 ps earlier on global routes than the placement estimate had
+# them. A second buffer beside the sink of the tapped tree net drives the
+# wire between the two, so the tree net gains no more than a stub. The tap is
+# the tree net that brings the pin closest to the lead ahead of the registers
+# that drive the macro. The lead aims at 32 ps, short of the 40 ps intended,
+# because a macro that comes out early widens the skew, and delay cells on
+# the macro inputs make up the hold. No macro is aimed more than 65 ps ahead
+# of the latest register, which keeps 15 ps of the skew limit for global
+# routing.
+set macro_lead 32.0
+set macro_window 65.0
 set tap_reach 80.0
 set tap_trials 6
 set macro_buffer [$db findMaster BUFx12f_ASAP7_75t_SL]
+set slower_buffers [lmap name {BUFx8 BUFx6f BUFx4f} {$db findMaster ${name}_ASAP7_75t_SL}]
+
+# Arrivals are taken without the SDC's derates, as the clock report takes
+# them. The SDC is read again after the taps.
+unset_timing_derate
 
 proc late_arrival {pin} {
     return [get_property $pin arrival_max_rise]
@@ -200,7 +252,16 @@ while {[llength $pending] > 0} {
     }
 }
 
+set core [$block getCoreArea]
 set macro_names [lmap inst $macros {$inst getName}]
+set register_arrivals {}
+foreach pin [all_registers -clock clk -clock_pins] {
+    if {[get_full_name [get_cells -of_objects $pin]] ni $macro_names} {
+        lappend register_arrivals [late_arrival $pin]
+    }
+}
+set latest_register [tcl::mathfunc::max {*}$register_arrivals]
+puts [format "Latest register %.1f ps" $latest_register]
 set macro_targets [dict create]
 foreach inst $macros {
     set name [$inst getName]
@@ -219,25 +280,40 @@ foreach inst $macros {
         error "no register drives $name"
     }
     set register_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    set target [expr {$register_arrival - $macro_lead}]
+    set target [expr {max($register_arrival - $macro_lead, $latest_register - $macro_window)}]
     dict set macro_targets $name $register_arrival
 
-    # Buffer and net that drive the pin
+    # Pin buffer, on the open side of the macro edge that holds the pin
     set suffix [string map {/ _} $name]
-    set buffer [odb::dbInst_create $block $macro_buffer macro_clkbuf_$suffix]
-    $buffer setPlacementStatus PLACED
+    set pin_buffer [odb::dbInst_create $block $macro_buffer macro_clkbuf_$suffix]
     set macro_net [odb::dbNet_create $block macro_clknet_$suffix]
     $macro_net setSigType CLOCK
-    [$buffer findITerm Y] connect $macro_net
+    [$pin_buffer findITerm Y] connect $macro_net
     $clock_iterm connect $macro_net
-    set buffer_input [$buffer findITerm A]
 
-    # Each tree net by its sink nearest the pin. The buffer goes beside that
-    # sink, so the tapped net gains no more than a stub and the long wire is
-    # the buffer's own.
+    set macro_box [$inst getBBox]
     set pin_box [$clock_iterm getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+        set buffer_x [expr {[$macro_box xMin] - 2 * $dbu - [$macro_buffer getWidth]}]
+    } else {
+        set buffer_x [expr {[$macro_box xMax] + 2 * $dbu}]
+    }
+    set buffer_y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$macro_buffer getHeight])}]
+    $pin_buffer setLocation $buffer_x $buffer_y
+    $pin_buffer setPlacementStatus PLACED
+
+    # Tap buffer
+    set tap_buffer [odb::dbInst_create $block $macro_buffer macro_tapbuf_$suffix]
+    $tap_buffer setPlacementStatus PLACED
+    set tap_net [odb::dbNet_create $block macro_tapnet_$suffix]
+    $tap_net setSigType CLOCK
+    [$tap_buffer findITerm Y] connect $tap_net
+    [$pin_buffer findITerm A] connect $tap_net
+    set buffer_input [$tap_buffer findITerm A]
+
+    # Each tree net by its sink nearest the pin
     set tree_sinks {}
     foreach net $tree_nets {
         set nearest ""
@@ -272,9 +348,9 @@ foreach inst $macros {
         set reach [expr {2 * $reach}]
     }
 
-    # Each trial takes the untried net that best fits the buffer delay seen so
-    # far, and the best timed one is kept.
-    set buffer_delay 30.0
+    # Each trial takes the untried net that best fits the delay of the two
+    # buffers seen so far, and the best timed one is kept.
+    set buffer_delay 45.0
     set best ""
     set best_error 1e30
     for {set trial 0} {$trial < $tap_trials && [llength $candidates] > 0} {incr trial} {
@@ -284,7 +360,7 @@ foreach inst $macros {
         }]]
         lassign [lindex $ranked 0] net tap_arrival location
         set candidates [lrange $ranked 1 end]
-        $buffer setLocation {*}$location
+        $tap_buffer setLocation {*}$location
         $buffer_input connect $net
         estimate_parasitics -placement
         set macro_arrival [late_arrival [instance_pin $clock_iterm]]
@@ -296,9 +372,28 @@ foreach inst $macros {
         $buffer_input disconnect
     }
     lassign $best net location
-    $buffer setLocation {*}$location
+    $tap_buffer setLocation {*}$location
     $buffer_input connect $net
-    puts [format "%s hangs on %s" $name [$net getName]]
+
+    # A pin that comes out early is slowed with a smaller pin buffer.
+    estimate_parasitics -placement
+    set macro_arrival [late_arrival [instance_pin $clock_iterm]]
+    set best_master $macro_buffer
+    foreach master $slower_buffers {
+        if {$macro_arrival >= $target - 3.0} {
+            break
+        }
+        $pin_buffer swapMaster $master
+        estimate_parasitics -placement
+        set arrival [late_arrival [instance_pin $clock_iterm]]
+        if {abs($arrival - $target) >= abs($macro_arrival - $target)} {
+            $pin_buffer swapMaster $best_master
+            break
+        }
+        set best_master $master
+        set macro_arrival $arrival
+    }
+    puts [format "%s hangs on %s through %s" $name [$net getName] [$best_master getName]]
 }
 
 detailed_placement
