@@ -46,7 +46,7 @@ numpy, and rumur for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: sign-off's lock, design, bench and mutant checks, then the unit tests and the four-state reset check |
+| `make test` | the test command: sign-off's lock, design, bench, coverage and mutant checks, then the unit tests and the four-state reset check |
 | `make model` | the two Murphi models (outside CI) |
 | `make place` | synthesis and our own stages through detailed placement |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
@@ -81,7 +81,13 @@ Closed:
   counterexample (OWN-4) is fixed in the RTL and is a bench case.
 - Full RTL with all eight macros. All ten bench runs pass under
   `signoff run --only lock,design,bench`, and the bench catches 29 of 30
-  drawn mutants and 15 of 20 in control logic (bars 26 and 14).
+  drawn mutants and 15 of 20 in control logic (bars 26 and 14). Three
+  survivors need the 24-bit age count to wrap, which takes about 20 minutes
+  of bench time, and three are argued in `doc/spec.rst` to change no output.
+- Coverage of 100% of lines and branches (bar 90%), in CI since commit
+  f378139, with two unreachable state-machine defaults excluded.
+- RTL freeze at commit fbf6131, the last change to `rtl/`. Since then an RTL
+  change needs a reason from a report, a review finding or a failing test.
 - Placement on the planned floorplan with WNS 0 at SS (R02, and R04 on the
   final RTL from a clean clone), and a first
   clock tree and global route (R03): after the global route repair, setup
@@ -91,7 +97,6 @@ Closed:
 Open, the sign-off items each listed in `signoff/pending`:
 
 - Clock tree, routing, GDS, hand-off views and the full sign-off run.
-- Coverage and RTL freeze, which follow the first full pass.
 - CI takes about 40 minutes on a clean clone, most of it timing-driven
   placement (28 minutes) and the mutation check (7 minutes), against an
   aim of 20.
