@@ -18,6 +18,7 @@ all: place
 -include formal/model.mk
 -include flow/flow.mk
 -include flow/backend.mk
+-include tests/own.mk
 
 # Function: lock, design, bench, coverage and mutant checks of the sign-off command,
 # then the unit tests and the four-state reset check
@@ -36,10 +37,21 @@ check-floorplan: check_floorplan
 early: place
 	signoff run $(CONFIG) --early build/pd/3_place.odb -j 4 --out build/signoff/early
 
-# The whole flow to GDS and views, the full sign-off run and our own target scripts
+# The whole flow to GDS and views, the full sign-off run and our own target
+# scripts with their selftests. Every check runs even when an earlier one
+# fails, so that each gives its figure, and the target fails at the end.
 signoff: gds views
-	signoff run $(CONFIG) -j 8 --out build/signoff/prion_agg
-	$(MAKE) clock_report vt_share scan-sim fourstate
+	@failed=""; \
+	signoff run $(CONFIG) -j 8 --out build/signoff/prion_agg || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory clock_report || failed="$$failed clock_report"; \
+	$(MAKE) --no-print-directory vt_share || failed="$$failed vt_share"; \
+	$(MAKE) --no-print-directory scan-sim SCAN_DB=build/pd/6_final.odb SCAN_BUILD=build/scan/final \
+		|| failed="$$failed scan-sim"; \
+	$(MAKE) --no-print-directory fourstate || failed="$$failed fourstate"; \
+	$(MAKE) --no-print-directory liberty-accuracy || failed="$$failed liberty-accuracy"; \
+	$(MAKE) --no-print-directory own-selftests || failed="$$failed own-selftests"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff: the sign-off command and every target script passed"
 
 clean:
 	rm -rf build/*

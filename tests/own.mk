@@ -1,0 +1,82 @@
+# Liberty accuracy, and the selftests of our own target scripts
+
+OWN_BUILD := build/own
+OWN_PLACED := build/pd/3_place.odb
+OWN_OPENROAD := openroad -no_init -exit -threads 4
+LIBERTY_DB ?= build/pd/6_final.odb
+LIBERTY_SPEF ?= build/pd/6_final.spef
+LIBERTY_VIEWS ?= build/views
+LIBERTY_MODELS := $(foreach corner,SS TT FF,$(LIBERTY_VIEWS)/prion_agg_$(corner).lib $(LIBERTY_VIEWS)/prion_agg_$(corner).sdc)
+LIBERTY_ENV = LIBERTY_DB=$(LIBERTY_DB) LIBERTY_SPEF=$(LIBERTY_SPEF)
+OWN_SELFTESTS := scan-sim-selftest fourstate-selftest clock-report-selftest vt-share-selftest \
+                 check-floorplan-selftest liberty-accuracy-selftest
+
+.PHONY: liberty-accuracy liberty-accuracy-selftest clock-report-selftest vt-share-selftest \
+        check-floorplan-selftest own-selftests
+
+# Liberty models against the routed block at SS, TT and FF
+liberty-accuracy: $(LIBERTY_DB) $(LIBERTY_SPEF) $(LIBERTY_MODELS) scripts/liberty_accuracy.tcl
+	env $(LIBERTY_ENV) LIBERTY_VIEWS=$(LIBERTY_VIEWS) openroad -no_init -exit scripts/liberty_accuracy.tcl
+
+# Every selftest runs, and the target fails at the end if any of them failed.
+own-selftests:
+	@failed=""; \
+	for target in $(OWN_SELFTESTS); do \
+		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-selftests: FAIL:$$failed"; exit 1; fi; \
+	echo "own-selftests: PASS, every bad input was caught"
+
+# Each selftest below passes only if its bad input makes the check fail.
+
+# The placed database has no clock tree, so every corner must be refused.
+clock-report-selftest: $(OWN_PLACED) scripts/clock_report.tcl
+	mkdir -p $(OWN_BUILD)/clock_report
+	! env CLOCK_DB=$(OWN_PLACED) CLOCK_SPEF= openroad -no_init -exit scripts/clock_report.tcl \
+		> $(OWN_BUILD)/clock_report/no_tree.log 2>&1
+	test $$(grep -c 'so clk has no tree' $(OWN_BUILD)/clock_report/no_tree.log) -eq 3
+	grep -q '^clock_report: FAIL' $(OWN_BUILD)/clock_report/no_tree.log
+	@echo "clock-report-selftest: a database without a clock tree was refused"
+
+# Every LVT and RVT cell swapped to its SLVT twin
+vt-share-selftest: $(OWN_PLACED) scripts/vt_share.tcl tests/cases/all_slvt.tcl
+	mkdir -p $(OWN_BUILD)/vt_share
+	rm -f $(OWN_BUILD)/vt_share/all_slvt.odb
+	env SWAP_DB=$(OWN_PLACED) SWAP_OUT=$(OWN_BUILD)/vt_share/all_slvt.odb $(OWN_OPENROAD) \
+		tests/cases/all_slvt.tcl > $(OWN_BUILD)/vt_share/swap.log 2>&1
+	! env VT_DB=$(OWN_BUILD)/vt_share/all_slvt.odb openroad -no_init -exit scripts/vt_share.tcl \
+		> $(OWN_BUILD)/vt_share/all_slvt.log 2>&1
+	grep -E '^slvt_share_pct 100.0 ' $(OWN_BUILD)/vt_share/all_slvt.log
+	grep -q '^vt_share: FAIL' $(OWN_BUILD)/vt_share/all_slvt.log
+	rm -f $(OWN_BUILD)/vt_share/all_slvt.odb
+
+# Synthesized cell area doubled, so the starting utilization is far above 53%
+check-floorplan-selftest: $(OWN_PLACED) scripts/check_floorplan.tcl tests/cases/inflated_area.tcl
+	mkdir -p $(OWN_BUILD)/floorplan
+	rm -f $(OWN_BUILD)/floorplan/inflated_area.odb
+	env AREA_DB=$(OWN_PLACED) AREA_OUT=$(OWN_BUILD)/floorplan/inflated_area.odb $(OWN_OPENROAD) \
+		tests/cases/inflated_area.tcl > $(OWN_BUILD)/floorplan/inflate.log 2>&1
+	! env CHECK_DB=$(OWN_BUILD)/floorplan/inflated_area.odb openroad -no_init -exit scripts/check_floorplan.tcl \
+		> $(OWN_BUILD)/floorplan/inflated_area.log 2>&1
+	grep -E '^FAIL utilization: starting' $(OWN_BUILD)/floorplan/inflated_area.log
+	rm -f $(OWN_BUILD)/floorplan/inflated_area.odb
+
+# The TT model, without its reg_ack pin, and the TT SDC stand in for the SS
+# ones. The clock-to-output arcs are then off by the difference between the
+# corners, which the right model keeps within a few picoseconds.
+liberty-accuracy-selftest: $(LIBERTY_DB) $(LIBERTY_SPEF) $(LIBERTY_MODELS) scripts/liberty_accuracy.tcl
+	mkdir -p $(OWN_BUILD)/liberty_selftest/views
+	awk '/^ *pin\("reg_ack"\) *\{/ { skip = 1; depth = 0 } \
+	     skip { depth += gsub(/\{/, "{"); depth -= gsub(/\}/, "}"); if (depth == 0) { skip = 0; dropped++ } next } \
+	     { print } \
+	     END { exit dropped != 1 }' \
+		$(LIBERTY_VIEWS)/prion_agg_TT.lib > $(OWN_BUILD)/liberty_selftest/views/prion_agg_SS.lib
+	cp $(LIBERTY_VIEWS)/prion_agg_TT.sdc $(OWN_BUILD)/liberty_selftest/views/prion_agg_SS.sdc
+	! env $(LIBERTY_ENV) LIBERTY_VIEWS=$(OWN_BUILD)/liberty_selftest/views LIBERTY_OUT=$(OWN_BUILD)/liberty_selftest \
+		LIBERTY_CORNERS=SS openroad -no_init -exit scripts/liberty_accuracy.tcl \
+		> $(OWN_BUILD)/liberty_selftest/wrong_model.log 2>&1
+	awk '$$1 == "output_max" && ($$3 > 10 || $$3 < -10) { print; caught = 1 } END { exit !caught }' \
+		$(OWN_BUILD)/liberty_selftest/wrong_model.log
+	grep -E 'missing: port reg_ack is not in the model' $(OWN_BUILD)/liberty_selftest/wrong_model.log
+	grep -q '^liberty_accuracy: FAIL' $(OWN_BUILD)/liberty_selftest/wrong_model.log
+	@echo "liberty-accuracy-selftest: the TT model without reg_ack was caught against the SS block"
