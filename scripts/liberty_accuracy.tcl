@@ -141,6 +141,7 @@ if {[info exists ::env(LIBERTY_SESSION)] && $::env(LIBERTY_SESSION) eq "block"} 
 
     read_db $database
     read_one_corner $corner
+    set_parasitics
     if {$parasitics ne ""} {
         read_spef $parasitics
     } elseif {[grt::have_routes]} {
