@@ -40,9 +40,10 @@ early: place
 # The whole flow to GDS and views, the full sign-off run and our own target
 # scripts with their selftests. Every check runs even when an earlier one
 # fails, so that each gives its figure, and the target fails at the end.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: gds views
 	@failed=""; \
-	signoff run $(CONFIG) -j 8 --out build/signoff/prion_agg || failed="$$failed signoff"; \
+	signoff run $(CONFIG) -j 8 $(SIGNOFF_ARGS) --out build/signoff/prion_agg || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory clock_report || failed="$$failed clock_report"; \
 	$(MAKE) --no-print-directory vt_share || failed="$$failed vt_share"; \
 	$(MAKE) --no-print-directory scan-sim SCAN_DB=build/pd/6_final.odb SCAN_BUILD=build/scan/final \
