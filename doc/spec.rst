@@ -574,3 +574,14 @@ its software must keep:
   that was removed. Its bitmap says which peers are in the sum.
 * The egress header queue must be reset with ``rst_n``, because blocks in
   flight at a core reset return no beat.
+
+The Liberty models at SS, TT and FF carry the block's own arcs, with the
+clock tree inside them and without OCV derates, because the switch's STA
+applies its own derates to them. A Liberty arc cannot hold a bound that
+ignores clock latency, so the switch must apply three bounds of the block's
+SDC again on its pins, each with ``-ignore_clock_latency``: 3250 ps from
+``cfg_rst_n`` to ``clk``, 1250 ps from ``scan_en`` to ``cfg_clk`` with no
+hold check, and 2500 ps from ``scan_en`` to ``scan_out[15]``. Each arc holds
+only the late delay, so the early arrivals at the outputs are later than in
+the block's own STA, and the switch's hold checks on those outputs need that
+spread as margin.

@@ -30,6 +30,40 @@ if {[info exists ::env(LIBERTY_CORNERS)]} {
     set corners $::env(LIBERTY_CORNERS)
 }
 
+# Latency-free bounds
+# A Liberty arc is counted from the model's clock pin, so it cannot carry a
+# set_max_delay -ignore_clock_latency, and write_timing_model takes the
+# capture latency off such a bound. Both sessions therefore read a copy of
+# the SDC without these bounds and their hold false paths, and time those
+# ports as plain clocked paths. The switch applies the bounds again.
+set latency_free_bounds {
+    {set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]}
+    {set_max_delay 1250 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]}
+    {set_max_delay 3250 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_clocks clk]}
+    {set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]}
+    {set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]}
+    {set_max_delay 2500 -ignore_clock_latency -from [get_ports scan_en] -to [get_ports {scan_out[15]}]}
+}
+
+proc copy_without_latency_free_bounds {source_name copy_name} {
+    set source [open $source_name]
+    set lines [split [read $source] "\n"]
+    close $source
+    foreach bound $::latency_free_bounds {
+        set found [lsearch -all -exact [lmap line $lines {string trim $line}] $bound]
+        if {[llength $found] != 1} {
+            error "$source_name holds [llength $found] lines of: $bound"
+        }
+        set lines [lreplace $lines $found $found]
+    }
+    if {[lsearch -glob $lines {*-ignore_clock_latency*}] >= 0} {
+        error "$source_name holds a latency-free bound that is not in the list"
+    }
+    set copy [open $copy_name w]
+    puts -nonewline $copy [join $lines "\n"]
+    close $copy
+}
+
 # Port table
 # Each entry is taken at its port and counted from the clock's edge at the
 # clock port: the arrival at an output of a path from a register, the delay
@@ -126,6 +160,9 @@ proc write_port_table {file_name} {
         }
     }
 
+    # Cut taken off again, so that a second table starts from the same SDC
+    unset_path_exceptions -to [all_outputs]
+
     set file [open $file_name w]
     puts $file [join $ports "\n"]
     dict for {key value} $table {
@@ -141,6 +178,18 @@ if {[info exists ::env(LIBERTY_SESSION)] && $::env(LIBERTY_SESSION) eq "block"} 
 
     read_db $database
     read_one_corner $corner
+    set ::clock_tree_built 1
+    copy_without_latency_free_bounds constraints/prion_agg.sdc $output/block_$corner.sdc
+    read_sdc $output/block_$corner.sdc
+
+    # The OCV derates are a margin that each level's STA puts on the arcs, and
+    # write_timing_model leaves them out of the model, so both sides drop them.
+    unset_timing_derate
+    set_propagated_clock [all_clocks]
+
+    # Parasitics come after the SDC, because estimate_parasitics builds each
+    # net with the port loads set at that moment. Estimated first, the block
+    # was timed without the 5 fF on its outputs.
     set_parasitics
     if {$parasitics ne ""} {
         read_spef $parasitics
@@ -151,11 +200,14 @@ if {[info exists ::env(LIBERTY_SESSION)] && $::env(LIBERTY_SESSION) eq "block"} 
         set_wire_rc -clock -layer M5
         estimate_parasitics -placement
     }
-    set ::clock_tree_built 1
-    read_sdc constraints/prion_agg.sdc
-    set_propagated_clock [all_clocks]
 
     write_port_table $output/block_$corner.txt
+
+    # Bounds restored, to find the ports that they cover
+    foreach bound $latency_free_bounds {
+        eval $bound
+    }
+    write_port_table $output/bounded_$corner.txt
     exit 0
 }
 
@@ -216,16 +268,22 @@ if {[info exists ::env(LIBERTY_SESSION)] && $::env(LIBERTY_SESSION) eq "model"} 
     read_verilog $wrapper
     link_design prion_agg_wrapper
     set ::clock_tree_built 1
-    read_sdc $views/prion_agg_$corner.sdc
+    copy_without_latency_free_bounds $views/prion_agg_$corner.sdc $output/model_$corner.sdc
+    read_sdc $output/model_$corner.sdc
+    unset_timing_derate
     set_propagated_clock [all_clocks]
 
     # The model's SDC leaves out the switch's drivers, which the block's SDC
     # puts on every input, clocks included. They are put back here, so that
     # they drive the model's pin capacitances as they drive the block's ports.
+    # The output loads are set again too, in case the model's SDC drops them.
     set source [open constraints/prion_agg.sdc]
-    set drivers [regexp -all -inline -line {^\s*set_driving_cell\s.*$} [read $source]]
+    set commands [regexp -all -inline -line {^\s*set_(?:driving_cell|load)\s.*$} [read $source]]
     close $source
-    foreach command $drivers {
+    if {[llength $commands] != 2} {
+        error "constraints/prion_agg.sdc holds [llength $commands] set_driving_cell and set_load lines, not 2"
+    }
+    foreach command $commands {
         eval $command
     }
 
@@ -265,6 +323,7 @@ set failed 0
 foreach corner $corners {
     set ::env(LIBERTY_CORNER) $corner
     set timed 1
+    file delete $output/bounded_$corner.txt
     foreach session {block model} tool {openroad sta} {
         set ::env(LIBERTY_SESSION) $session
         set log $output/${session}_$corner.log
@@ -285,6 +344,7 @@ foreach corner $corners {
     if {[catch {
         lassign [read_port_table $output/block_$corner.txt] block_ports block
         lassign [read_port_table $output/model_$corner.txt] model_ports model
+        lassign [read_port_table $output/bounded_$corner.txt] bounded_ports bounded
     } message]} {
         puts "$corner: $message"
         set failed 1
@@ -300,6 +360,16 @@ foreach corner $corners {
             dict unset model_ports $port
         }
     }
+
+    # Ports that the latency-free bounds cover
+    set covered {}
+    foreach key [lsort -unique [concat [dict keys $block] [dict keys $bounded]]] {
+        if {![dict exists $block $key] || ![dict exists $bounded $key]
+            || abs([dict get $block $key] - [dict get $bounded $key]) > 0.05} {
+            lappend covered [lindex $key 0]
+        }
+    }
+    set covered [lsort -unique $covered]
 
     # Ports and entries on one side only
     set missing {}
@@ -346,6 +416,8 @@ foreach corner $corners {
     foreach row [lrange $rows 0 9] {
         puts [format "  %-18s %-12s %-16s %-4s %9.1f %9.1f %8.1f" {*}[lrange $row 0 6]]
     }
+    puts "  latency-free bounds, timed here as plain clocked paths and applied again by the switch:"
+    puts "    ports [expr {[llength $covered] ? [join $covered { }] : {none found}}]"
     set entry_misses [lsearch -all -inline -not -glob $missing {port *}]
     foreach line [concat [lsearch -all -inline -glob $missing {port *}] [lrange $entry_misses 0 9]] {
         puts "  missing: $line"
@@ -362,6 +434,7 @@ foreach corner $corners {
     foreach line $missing {
         puts $file "# missing: $line"
     }
+    puts $file "# latency-free bounds at: $covered"
     close $file
 
     set over 0
@@ -372,7 +445,10 @@ foreach corner $corners {
     }
     set worst [expr {[llength $rows] ? [lindex $rows 0 end] : 0.0}]
     puts [format "liberty %s worst_diff_ps %.1f over_limit %d missing %d" $corner $worst $over [llength $missing]]
-    if {$over > 0 || [llength $missing] > 0 || [llength $rows] == 0} {
+    if {[llength $covered] == 0} {
+        puts "  no entry changed when the latency-free bounds were restored"
+    }
+    if {$over > 0 || [llength $missing] > 0 || [llength $rows] == 0 || [llength $covered] == 0} {
         set failed 1
     }
 }

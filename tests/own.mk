@@ -63,7 +63,9 @@ check-floorplan-selftest: $(OWN_PLACED) scripts/check_floorplan.tcl tests/cases/
 
 # The TT model, without its reg_ack pin, and the TT SDC stand in for the SS
 # ones. The clock-to-output arcs are then off by the difference between the
-# corners, which the right model keeps within a few picoseconds.
+# corners, about 150 ps, far beyond what the right model shows. A second run
+# gives the model an SDC without the cfg_rst_n bound, which the check must
+# refuse rather than compare that port with its bound left in.
 liberty-accuracy-selftest: $(LIBERTY_DB) $(LIBERTY_SPEF) $(LIBERTY_MODELS) scripts/liberty_accuracy.tcl
 	mkdir -p $(OWN_BUILD)/liberty_selftest/views
 	awk '/^ *pin\("reg_ack"\) *\{/ { skip = 1; depth = 0 } \
@@ -79,4 +81,15 @@ liberty-accuracy-selftest: $(LIBERTY_DB) $(LIBERTY_SPEF) $(LIBERTY_MODELS) scrip
 		$(OWN_BUILD)/liberty_selftest/wrong_model.log
 	grep -E 'missing: port reg_ack is not in the model' $(OWN_BUILD)/liberty_selftest/wrong_model.log
 	grep -q '^liberty_accuracy: FAIL' $(OWN_BUILD)/liberty_selftest/wrong_model.log
-	@echo "liberty-accuracy-selftest: the TT model without reg_ack was caught against the SS block"
+	mkdir -p $(OWN_BUILD)/liberty_selftest/bounds/views
+	cp $(LIBERTY_VIEWS)/prion_agg_SS.lib $(OWN_BUILD)/liberty_selftest/bounds/views/prion_agg_SS.lib
+	grep -v -- '-from \[get_ports cfg_rst_n\]' $(LIBERTY_VIEWS)/prion_agg_SS.sdc \
+		> $(OWN_BUILD)/liberty_selftest/bounds/views/prion_agg_SS.sdc
+	! cmp -s $(LIBERTY_VIEWS)/prion_agg_SS.sdc $(OWN_BUILD)/liberty_selftest/bounds/views/prion_agg_SS.sdc
+	! env $(LIBERTY_ENV) LIBERTY_VIEWS=$(OWN_BUILD)/liberty_selftest/bounds/views \
+		LIBERTY_OUT=$(OWN_BUILD)/liberty_selftest/bounds LIBERTY_CORNERS=SS \
+		openroad -no_init -exit scripts/liberty_accuracy.tcl > $(OWN_BUILD)/liberty_selftest/no_bound.log 2>&1
+	grep -E 'holds 0 lines of: set_max_delay 3250' $(OWN_BUILD)/liberty_selftest/no_bound.log
+	grep -q '^SS model could not be timed' $(OWN_BUILD)/liberty_selftest/no_bound.log
+	grep -q '^liberty_accuracy: FAIL' $(OWN_BUILD)/liberty_selftest/no_bound.log
+	@echo "liberty-accuracy-selftest: the TT model without reg_ack and an SDC without the cfg_rst_n bound were caught"
