@@ -30,6 +30,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the physical flow puts in the scan flops and chains after synthesis, and the RTL ties scan_out low"
 
+# Reserved and unused fields
+[[allow]]
+what = "constant_output"
+names = ["beat_data[45]", "beat_data[46]", "beat_data[47]", "beat_data[48]", "beat_data[49]", "beat_data[50]", "beat_data[51]", "beat_data[52]", "beat_data[53]", "beat_data[54]", "beat_data[55]", "beat_data[56]", "beat_data[57]", "beat_data[58]", "beat_data[59]", "beat_data[60]", "beat_data[61]", "beat_data[62]", "beat_data[63]"]
+reason = "reserved beat header bits [63:45], zero in every beat kind (interface, Beat)"
+
+[[allow]]
+what = "unread_input"
+names = ["blk_side[42]", "blk_side[43]", "blk_side[44]", "blk_side[45]", "blk_side[46]", "blk_side[47]", "blk_side[48]", "blk_side[49]", "blk_side[50]", "blk_side[51]", "blk_side[52]", "blk_side[53]", "blk_side[54]", "blk_side[55]", "blk_side[56]", "blk_side[57]", "blk_side[58]", "blk_side[59]", "blk_side[60]", "blk_side[61]", "blk_side[62]", "blk_side[63]"]
+reason = "packet handle, sideband bits [63:42], which the block does not use (interface, Sideband)"
+
 # Register port, cfg_clk to clk
 [[crossing]]
 scheme = "synchroniser"

@@ -1,0 +1,138 @@
+# Timing ECO of prion_agg on the routed database
+
+source flow/scripts/corners.tcl
+
+read_db build/pd/5_2_route.odb
+read_slow_fast
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set_parasitics
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+file mkdir build/pd/reports
+
+# Parasitics of the routed wires
+# They are extracted in a session of their own, since extraction drops the
+# router's patches from the database that this stage writes. Nets that the
+# repair adds or changes are estimated until they are routed.
+exec env EXTRACT_DB=build/pd/5_2_route.odb EXTRACT_SPEF=build/pd/5_3_eco_before.spef \
+    openroad -no_init -exit -threads 8 flow/scripts/extract.tcl \
+    >@ stdout 2>@ stderr
+read_spef -corner slow build/pd/5_3_eco_before.spef
+read_spef -corner fast build/pd/5_3_eco_before.spef
+report_corner_slack eco_before
+
+# Snapshot
+# Each instance's master and place, and each net's pins, so that afterwards
+# only the wiring of what the repair touched is taken up again.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+proc signal_nets {block} {
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set pins_before [dict create]
+foreach net [signal_nets $block] {
+    dict set pins_before [$net getName] [net_pins $net]
+}
+
+# Repair
+# Setup at SS in functional mode and hold at FF with scan_en free, as in the
+# earlier stages. Pin swaps and buffer removal are left out, since both
+# rewire nets in place and the snapshot then misses them.
+global_route -start_incremental
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal -verbose
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 5 -skip_pin_swap -skip_buffer_removal -verbose
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Touched nets
+# A net is taken up when its pins changed or when one of its cells was
+# resized or moved. New nets have no wiring yet.
+set touched_cells {}
+foreach inst [$block getInsts] {
+    set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+        lappend touched_cells $inst
+    }
+}
+set touched_nets [dict create]
+foreach inst $touched_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched_nets [$net getName] $net
+        }
+    }
+}
+foreach net [signal_nets $block] {
+    set name [$net getName]
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set touched_nets $name $net
+    }
+}
+set rewired 0
+dict for {name net} $touched_nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rewired
+    }
+}
+puts "ECO: [llength $touched_cells] cells added or changed, [dict size $touched_nets] nets touched, $rewired wires taken up"
+if {[dict size $touched_nets] == 0} {
+    puts "ECO: no change"
+}
+
+# Route the touched nets
+global_route -end_incremental -congestion_report_file build/pd/reports/5_3_eco_congestion.rpt
+detailed_route \
+    -output_drc build/pd/reports/5_3_eco_drc.rpt \
+    -verbose 1
+set violations [drt::detailed_route_num_drvs]
+check_antennas -report_file build/pd/reports/5_3_eco_antennas.rpt
+
+write_db build/pd/5_3_eco.odb
+
+# Checks
+if {![design_is_routed -verbose]} {
+    error "some nets are not routed after the ECO"
+}
+if {$violations > 0} {
+    error "the ECO route left $violations DRC violations, see build/pd/reports/5_3_eco_drc.rpt"
+}
+
+# Timing of the result
+# The database is written, so the extraction may now drop the patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef build/pd/5_3_eco.spef
+read_spef -corner slow build/pd/5_3_eco.spef
+read_spef -corner fast build/pd/5_3_eco.spef
+report_corner_slack eco
+report_worst_paths
+report_design_area
