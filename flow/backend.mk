@@ -4,7 +4,7 @@ PD_CORNERS := flow/scripts/corners.tcl
 PD_VIEWS   := build/views
 PD_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: cts grt route final gds views clock_report vt_share
+.PHONY: cts grt route eco final gds views clock_report vt_share
 
 cts: place
 	$(PD_STAGE) cts $(PD_DIR)/4_cts.odb \
@@ -21,9 +21,15 @@ route: grt
 	    $(PD_DIR)/5_1_grt.odb $(PD_SDC) $(PD_SETTINGS) $(PD_CORNERS) flow/scripts/route.tcl -- \
 	    $(PD_OPENROAD) flow/scripts/route.tcl
 
-final: route
+# The last timing misses are repaired on the routed database.
+eco: route
+	$(PD_STAGE) eco $(PD_DIR)/5_3_eco.odb \
+	    $(PD_DIR)/5_2_route.odb $(PD_SDC) $(PD_SETTINGS) $(PD_CORNERS) flow/scripts/extract.tcl flow/scripts/eco.tcl -- \
+	    $(PD_OPENROAD) flow/scripts/eco.tcl
+
+final: eco
 	$(PD_STAGE) final $(PD_DIR)/6_final.odb \
-	    $(PD_DIR)/5_2_route.odb $(PD_SDC) $(PD_SETTINGS) $(PD_CORNERS) flow/scripts/final.tcl -- \
+	    $(PD_DIR)/5_3_eco.odb $(PD_SDC) $(PD_SETTINGS) $(PD_CORNERS) flow/scripts/final.tcl -- \
 	    $(PD_OPENROAD) flow/scripts/final.tcl
 
 # GDS

@@ -2,7 +2,7 @@
 
 source flow/scripts/corners.tcl
 
-read_db build/pd/5_2_route.odb
+read_db build/pd/5_3_eco.odb
 read_slow_fast
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
