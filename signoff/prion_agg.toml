@@ -79,12 +79,6 @@ from = ["u_reset.core_reset_n"]
 modes = ["func"]
 reason = "core reset register read on cfg_clk as STATUS.CORE_RESET"
 
-[[crossing]]
-scheme = "other"
-from = ["cfg_rst_n", "u_reset.core_reset_n"]
-to = ["u_reg_core.reset_sync.stage_first", "u_reg_port.core_reset_sync.stage_first"]
-modes = ["shift"]
-reason = "every flop loads its scan input while shifting, so neither reset is used. Both reset crossings are checked in func"
 
 # Coverage
 [[coverage.exclude]]

@@ -57,11 +57,46 @@ foreach net [signal_nets $block] {
     dict set pins_before [$net getName] [net_pins $net]
 }
 
-# Repair
-# Setup at SS in functional mode and hold at FF with scan_en free, as in the
-# earlier stages. Pin swaps and buffer removal are left out, since both
-# rewire nets in place and the snapshot then misses them.
 global_route -start_incremental
+
+# Output port buffers
+# The scan_out gates are added at stitching, after the port buffers, so
+# they drive their ports directly. Each output port whose driver is not a
+# buffer gets one beside the port.
+set port_buffer BUFx4_ASAP7_75t_L
+set dbu [$block getDbUnitsPerMicron]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set net [$bterm getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "" || [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set suffix [string map {[ _ ] {}} [$bterm getName]]
+    insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+        -location [list $x [expr {$y + 1.0}]] \
+        -buffer_name port_buffer_$suffix -net_name port_net_$suffix
+    incr port_buffers
+}
+puts "ECO: $port_buffers output ports buffered"
+
+# Repair
+# Slew and capacitance first, then setup at SS in functional mode and hold at
+# FF with scan_en free, as in the earlier stages. Pin swaps and buffer
+# removal are left out, since both rewire nets in place and the snapshot
+# then misses them.
+repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal -verbose
 unset_case_analysis [get_ports scan_en]
