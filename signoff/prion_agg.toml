@@ -79,7 +79,6 @@ from = ["u_reset.core_reset_n"]
 modes = ["func"]
 reason = "core reset register read on cfg_clk as STATUS.CORE_RESET"
 
-
 # Coverage
 [[coverage.exclude]]
 module = "agg_reg_core"
