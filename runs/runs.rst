@@ -53,3 +53,12 @@ ps, area is standard cells plus macros.
      -
      -
      - 29,948
+   * - R05
+     - 91e7333 (RTL fbf6131)
+     - GDS, full sign-off run (FAIL)
+     - -32.6
+     - -70.2
+     - -5.1 (FF)
+     - 0
+     - 0
+     - 30,450 + fill
