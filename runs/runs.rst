@@ -61,4 +61,4 @@ ps, area is standard cells plus macros.
      - -5.1 (FF)
      - 0
      - 0
-     - 30,450 + fill
+     - 30,450
