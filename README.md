@@ -7,31 +7,41 @@ returns exactly one 608-bit beat per block after a fixed latency of 10
 cycles. It is hardened on ASAP7 as a flat macro with eight SRAM macros at
 800 MHz, and the switch places 32 copies in two columns.
 
-![Placed layout, run R02](runs/r02_place.png)
+![Routed layout, run R05](runs/r05_route.png)
 
-The design is **not signed off**. It has been placed on its floorplan and
-meets setup and hold at SS with ideal clocks. The clock tree, routing, GDS
-and the full sign-off run are still open.
+The design is **not signed off**. The first full pass (run R05) took it to
+GDS and ran the whole sign-off in both modes: the verdict is SIGNOFF FAIL,
+with setup 32.6 ps short at SS on seven lane paths, hold 5.1 ps short at FF
+on six scan inputs, slew misses, and clock skew over its limit. Every miss
+is listed in `signoff/pending` with its figure.
 
 ## Targets and results
 
-| Target | Limit | Result | Run, commit |
+Figures are from run R05 (flow files of commit 91e7333, RTL frozen at
+fbf6131) unless the row says otherwise. Timing is from `signoff` on the
+routed database with extracted parasitics.
+
+| Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock at SS, `func`, placed (ideal clocks) | 1.25 ns, WNS >= -0.062 ns | WNS 0, worst slack +43.7 ps | R04, 536574e |
-| Hold at SS, placed (ideal clocks) | >= 0 | +8.0 ps | R04, 536574e |
-| Setup at SS after global route (estimated wires) | >= 0 | +0.2 ps | R03, c1b0c75 |
-| Hold at FF after global route (estimated wires) | >= 0 | +9.9 ps, 4,627 hold buffers | R03, c1b0c75 |
-| Routed timing, every mode and corner | >= 0 | not yet run | |
-| Throughput (bench workload) | >= 102.4 Gb/s | 102.40 Gb/s | bench `workload`, 536574e |
-| Latency (bench workload) | <= 12 cycles | 10 | bench `workload`, 536574e |
-| Clock insertion and skew at SS | <= 350 ps, <= 80 ps | not yet run | |
-| Outline | 1.5:1, 53% starting utilization | 291.6 x 194.4 um, 53.1% with scan and taps | R02, R04 |
-| Signal layers | M1 to M7 | M2 to M7, global route with no overflow | R03 |
-| SLVT share | <= 35% of cells | 26.1% placed | R04, 536574e |
-| Static IR drop | <= 3% per rail | not yet run | |
-| Scan chains | 16, every flop a scan flop | 16 chains, 11,621 flops, shift simulation passes | R02 |
-| Cells | about 50,000 placed (estimate) | 72,400 synthesized, 76,100 after the tree | R01, R03, R04 |
-| Liberty models vs. routed STA | within 10 ps | not yet built | |
+| Setup, `func`, SS | >= 0 | -32.6 ps, 7 endpoints (TT +267.4, FF +404.9) | R05 |
+| Hold, `func` and `shift` | >= 0 at every corner | SS +14.1, TT +7.7, FF -5.1 ps (6 `scan_in` paths) | R05 |
+| Setup, `shift` (200 MHz), SS | >= 0 | +2,591 ps | R05 |
+| Throughput (bench workload) | >= 102.4 Gb/s | 102.40 Gb/s | R05 (bench) |
+| Latency (bench workload) | <= 12 cycles | 10 | R05 (bench) |
+| Clock insertion, SS / TT / FF (own script) | <= 350 ps | 326.3 / 264.3 / 232.0 ps | R05 |
+| Clock skew, SS / TT / FF (own script) | <= 80 ps | 112.7 / 82.8 / 68.5 ps | R05 |
+| Clock pin slew at TT | <= 60 ps | 69.5 ps on 7 flops | R05 |
+| Outline | 1.5:1, 53% starting utilization | 291.6 x 194.4 um, 53.1% with scan and taps | R04, R05 |
+| Signal layers | M1 to M7 | M2 to M7 (M1 pin access), no router violation | R05 |
+| SLVT share (own script) | <= 35% of cells | 26.8% | R05 |
+| Static IR drop | <= 3% per rail | 0.58% (4.0 mV) | R05 |
+| DRC, LVS | no class beyond a stock block's | no violation; LVS by tracing (no device deck) | R05 |
+| Scan (own script) | 16 chains, every flop a scan flop | 16 of 16 chains shift, 11,621 flops | R05 |
+| Four-state reset (own script) | no unknown control output | passes | R05 |
+| Coverage | 90% lines and branches | 100% and 100% | R05 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | R05 |
+| Liberty models vs. routed STA (own script) | within 10 ps | inputs within 5.7 ps; early output arrivals off by up to 32.6 ps | R05 |
+| Cells | about 50,000 placed (estimate) | 76,805: 11,621 flops, 518 clock tree, 5,147 hold buffers, 59,502 logic | R05 |
 
 The cell count is above the plan because of the job tags that the zero-write
 flush needs (run R01). Every SRAM figure rests on the macros' typical-only
@@ -52,7 +62,8 @@ numpy, and rumur for `make model`.
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | sign-off's early checks on the placed database |
 | `make scan-sim` | shifts a pattern through all 16 chains of the placed netlist |
-| `make signoff` | the whole flow to GDS and views, the full sign-off run and our own target scripts |
+| `make signoff` | the whole flow to GDS and views, the full sign-off run and our own target scripts with their selftests (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make own-selftests` | each own target script on a bad input, which it must fail |
 
 Each stage reruns only when the content of its inputs changes. `build/`
 holds every result and is never committed.
@@ -88,17 +99,30 @@ Closed:
   f378139, with two unreachable state-machine defaults excluded.
 - RTL freeze at commit fbf6131, the last change to `rtl/`. Since then an RTL
   change needs a reason from a report, a review finding or a failing test.
-- Placement on the planned floorplan with WNS 0 at SS (R02, and R04 on the
-  final RTL from a clean clone), and a first
-  clock tree and global route (R03): after the global route repair, setup
-  +0.2 ps at SS and hold +9.9 ps at FF with estimated wires, no overflow. Both runs are on commit 794d497, before the OWN-4 fix,
-  which adds two gates to the shadow valid update.
+- The first full pass (R05): clock tree, global and detailed route with no
+  router violation, fill, GDS, Liberty at SS, TT and FF, LEF and pin order,
+  and the full sign-off run in both modes with our own target scripts. DRC,
+  LVS, routing, IR drop, power, equivalence, gate-level simulation and the
+  crossings pass there.
+- Our own target scripts run in `make signoff`, each with a selftest that
+  feeds it a bad input (`make own-selftests`).
 
 Open, the sign-off items each listed in `signoff/pending`:
 
-- Clock tree, routing, GDS, hand-off views and the full sign-off run.
+- Setup at SS (-32.6 ps) and hold at FF (-5.1 ps) on the routed block, the
+  slew misses and the unbuffered `scan_out` ports. The ECO stage on the
+  routed database (`flow/scripts/eco.tcl`) repairs them and has not yet run
+  through: its first attempt ran out of memory beside the sign-off run.
+- Clock skew (112.7 ps at SS) and clock pin slew at TT. A changed tree
+  stage met 342 ps and 77 ps at SS on the global routes, and is not yet
+  routed.
+- Liberty models: write_timing_model gives each arc its late delay only, so
+  early output arrivals are up to 32.6 ps later in the model than in the
+  block.
 - CI takes about 40 minutes on a clean clone, most of it timing-driven
-  placement (28 minutes) and the mutation check (7 minutes), against an
-  aim of 20.
+  placement (20 to 28 minutes) and the mutation check (7 minutes), against
+  an aim of 20.
 - The hash pair covers only a quarter of the slot pairs of a job (OWN-3 in
   `doc/design_review.rst`).
+- Three mutants in the age wrap compares survive, since a bench run cannot
+  reach 2^24 blocks in its time.
