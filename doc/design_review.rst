@@ -10,13 +10,14 @@ outcome on the design as it stands, with the run that gave it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 30 8 30 25
+   :widths: 7 27 8 26 18 14
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Result
    * - DR-1
      - Job 2 has mask 0xFF and peer 9 sends a block. With the mask test last,
        the block allocates and later adds a ninth contribution. With a zero
@@ -25,6 +26,7 @@ outcome on the design as it stands, with the run that gave it.
      - Mask tested first, at IN. A zero mask or a peer outside it gives a
        forward beat and never touches the table.
      - bench ``lookup``, ``masks``, ``review``; slot protocol model
+     - bench passes (R05 sign-off run)
    * - DR-2
      - N at cycle 0 and N+1 at cycle 3 on one slot. With both halves read at
        AC, N's half-1 write comes after N+1's read, so N+1 adds onto a stale
@@ -33,6 +35,7 @@ outcome on the design as it stands, with the run that gave it.
      - B read at X1, one cycle after A, so both halves are read three
        cycles before their write-back and share one forwarding rule.
      - bench ``hazards`` (d = 2 to 5, every pair of kinds); pipeline model
+     - bench and model pass (R05)
    * - DR-3
      - A one-peer job misses with both candidates occupied. Evicting and
        completing at once needs 864 bits of payload in a 608-bit beat.
@@ -40,6 +43,7 @@ outcome on the design as it stands, with the run that gave it.
      - Complete on arrival: no allocation or eviction, the result goes into
        the shadow of the candidate that allocation would pick.
      - bench ``lookup``, ``review`` (with a retransmit afterwards)
+     - bench passes (R05)
    * - DR-4
      - Blocks accepted at cycles 100 to 108 and ``rst_n`` falls at 109.
        Their beats are lost and the egress pipe's count is off. With an
@@ -49,6 +53,7 @@ outcome on the design as it stands, with the run that gave it.
        served edge and the lost beats are stated in ``interface.rst``. The
        switch resets its egress header queue with ``rst_n``.
      - bench ``reset_core``, ``review``
+     - bench passes (R05); the reset crossing check passes on the routed netlist (R05)
    * - DR-5
      - Stage 1 of the adder starts from a macro output, so an even split of
        the adder misses stage 1 by about 150 ps.
@@ -56,6 +61,7 @@ outcome on the design as it stands, with the run that gave it.
      - Separate budgets: alignment in stage 1 (about 770 ps), add,
        normalize and round in stage 2 (about 1,090 ps).
      - placed timing at SS, worst lane paths in ``runs/``
+     - setup at SS -32.6 ps on the routed block before the ECO (R05), on a lane alignment path of stage 1
    * - DR-6
      - 16-bit stamps wrap after 65,536 blocks and the younger occupant is
        evicted.
@@ -63,6 +69,7 @@ outcome on the design as it stands, with the run that gave it.
      - 24-bit stamps in the word's top bits, age modulo 2^24, right for
        occupants idle up to 2^24 - 1 blocks.
      - model test of the wrap; bench ``lookup`` ranks ages across banks
+     - model test passes; the bench covers the low 14 bits only
    * - DR-7
      - Key K completes in bank 0, later again in bank 1. A retransmit finds
        two shadows and bank 0's older result is resent.
@@ -70,6 +77,7 @@ outcome on the design as it stands, with the run that gave it.
      - Shadow valid bits in flops. A completion clears the other
        candidate's shadow valid bit when it holds the same key.
      - bench ``review``; model test
+     - bench passes (R05)
    * - DR-8
      - The core raises the acknowledge of a mask write and ``rst_n`` falls
        0.3 ns later, cutting the acknowledge to one core cycle.
@@ -78,6 +86,7 @@ outcome on the design as it stands, with the run that gave it.
        synchronizer, never by ``rst_n``, and serves only while the core is
        out of reset.
      - bench ``reset_core``, ``review``; register unit test
+     - bench and register unit test pass (R05); reset crossing passes (R05)
    * - DR-9
      - If DC is split, the slot-table write lands a cycle after the next
        block's read at d = 2, which then allocates the key a second time.
@@ -85,6 +94,7 @@ outcome on the design as it stands, with the run that gave it.
      - A split must add forwarding of the new entry. DC is not split in
        this design.
      - pipeline model (rerun on any change to the stage table)
+     - pipeline model, no error
    * - DR-10
      - Macro inputs need about 34 ps more hold at FF than a scan flop gives,
        which takes 5,600 to 9,400 delay cells.
@@ -92,6 +102,7 @@ outcome on the design as it stands, with the run that gave it.
      - Macro clock pins clocked about 40 ps ahead of their drivers, delay
        cells for the rest, and 5,000 hold buffers in the cell budget.
      - hold at FF in the first full pass, cell count by kind in ``runs/``
+     - 5,147 hold buffers; hold at FF -5.1 ps on 6 paths before the ECO (two scan inputs, ingress to payload registers), none at macro inputs (R05)
    * - PR-1
      - Job 3 (mask 0x3) is aborted and its number reused. The new peer 0
        hits the old slot with its bit set and gets a duplicate, and the
@@ -101,6 +112,7 @@ outcome on the design as it stands, with the run that gave it.
        using 4-bit job tags in flops beside the valid bits, before the write
        is acknowledged.
      - bench ``masks``; model test; slot protocol model
+     - bench passes (R05)
    * - PR-2
      - Job 2 has mask 0x7 and a slot with bitmap 0x3. The mask is narrowed
        to 0x3. Peers 0 and 1 retransmit and get duplicates, and the slot
@@ -109,6 +121,7 @@ outcome on the design as it stands, with the run that gave it.
      - A hit with the peer bit set completes the slot with its sums
        unchanged when the stored bitmap covers the mask.
      - bench ``masks``, ``lookup``; model test; slot protocol model
+     - bench passes (R05)
    * - OWN-1
      - A resend at d = 2 to 4 after a completion reads the shadow at AC
        before the completing block has written it.
@@ -116,6 +129,7 @@ outcome on the design as it stands, with the run that gave it.
      - The shadow is read at X4, after every earlier completion has
        written it, so no forwarding is needed.
      - bench ``hazards`` (resend at d = 2 to 5); pipeline model
+     - bench passes (R05)
    * - OWN-2
      - A block completing on arrival at d = 2 after an add to the occupant
        of the same slot must not make the next block forward from its own
@@ -124,6 +138,7 @@ outcome on the design as it stands, with the run that gave it.
      - Forwarding only from blocks that write the accumulator (add,
        allocate, evict).
      - bench ``hazards``; pipeline model
+     - bench passes (R05)
    * - OWN-3
      - The two hashes are both XORs of rotated index bytes, and rotation keeps
        a byte's parity. For one job, h1 is then tied to h0: of the 65,536
@@ -140,6 +155,7 @@ outcome on the design as it stands, with the run that gave it.
        own review.
      - model test of the hash values; bench ``lookup`` builds collisions
        with the present formula
+     - open
    * - OWN-4
      - Round 1 of key K completes in bank 0. Round 2 allocates bank 0 again,
        and the slot is then evicted. A retransmit of round 2 misses, finds
@@ -150,3 +166,4 @@ outcome on the design as it stands, with the run that gave it.
        holds its key.
      - bench ``lookup`` (fails on the previous RTL); model test; slot
        protocol model mutant ``shadow_clear``
+     - bench passes (R05)

@@ -121,8 +121,8 @@ where global route had left it met:
 The worst setup path runs from the accumulator A bypass flag of bank 1
 through three placement buffers (fanout 12, 19 and 13) into the lanes'
 operand alignment, and its capture clock arrives 36 ps earlier than its
-launch clock. The hold misses are ``scan_in`` ports into the first flop of
-their chain.
+launch clock. The worst hold misses are ``scan_in`` ports into the first
+flop of their chain.
 
 .. image:: r05_route.png
    :width: 600
@@ -145,7 +145,8 @@ nothing left to fail. The misses of the design itself:
      - Fix
    * - slack
      - setup func SS -32.6 ps (7 of 25,131 endpoints, -70.2 ps in all); hold
-       func and shift FF -5.1 ps (6 endpoints, ``scan_in`` ports)
+       func and shift FF -5.1 ps (6 endpoints: two ``scan_in`` ports, ingress
+       to payload registers)
      - ECO stage on the routed database (``flow/scripts/eco.tcl``)
    * - electrical
      - slew at SS on 55 pins, worst 400 ps against 320 ps; 16 ``scan_out``

@@ -12,7 +12,7 @@ cycles. It is hardened on ASAP7 as a flat macro with eight SRAM macros at
 The design is **not signed off**. The first full pass (run R05) took it to
 GDS and ran the whole sign-off in both modes: the verdict is SIGNOFF FAIL,
 with setup 32.6 ps short at SS on seven lane paths, hold 5.1 ps short at FF
-on six scan inputs, slew misses, and clock skew over its limit. Every miss
+on six paths, slew misses, and clock skew over its limit. Every miss
 is listed in `signoff/pending` with its figure.
 
 ## Targets and results
@@ -24,7 +24,7 @@ routed database with extracted parasitics.
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Setup, `func`, SS | >= 0 | -32.6 ps, 7 endpoints (TT +267.4, FF +404.9) | R05 |
-| Hold, `func` and `shift` | >= 0 at every corner | SS +14.1, TT +7.7, FF -5.1 ps (6 `scan_in` paths) | R05 |
+| Hold, `func` and `shift` | >= 0 at every corner | SS +14.1, TT +7.7, FF -5.1 ps (6 paths) | R05 |
 | Setup, `shift` (200 MHz), SS | >= 0 | +2,591 ps | R05 |
 | Throughput (bench workload) | >= 102.4 Gb/s | 102.40 Gb/s | R05 (bench) |
 | Latency (bench workload) | <= 12 cycles | 10 | R05 (bench) |
@@ -102,8 +102,9 @@ Closed:
 - The first full pass (R05): clock tree, global and detailed route with no
   router violation, fill, GDS, Liberty at SS, TT and FF, LEF and pin order,
   and the full sign-off run in both modes with our own target scripts. DRC,
-  LVS, routing, IR drop, power, equivalence, gate-level simulation and the
-  crossings pass there.
+  LVS, routing, IR drop, power, equivalence and gate-level simulation pass
+  there, and the crossings apart from one configuration entry that matched
+  nothing.
 - Our own target scripts run in `make signoff`, each with a selftest that
   feeds it a bad input (`make own-selftests`).
 
