@@ -10,15 +10,18 @@ read_one_corner $corner
 read_spef build/pd/6_final.spef
 
 # The SDC puts the switch's BUFx4 on every input, the clocks too, and
-# write_timing_model would fold that driver into every arc (about 25 ps). The
-# model is written from a copy without set_driving_cell, so that the switch
-# times its own drivers.
+# write_timing_model would fold that driver into every arc (about 25 ps). It
+# also puts 5 fF on every output, which the output arcs would carry in their
+# delay and again through the load index of their tables (10.6 ps late on
+# beat_data[304] at SS). The model is written from a copy without
+# set_driving_cell and set_load, so that the switch times its own drivers
+# and loads.
 set source [open $::env(SDC_FILE)]
 set constraints [read $source]
 close $source
-regsub -all -line {^\s*set_driving_cell\s.*$} $constraints {} constraints
-if {[string match *set_driving_cell* $constraints]} {
-    error "set_driving_cell is left in the copy of $::env(SDC_FILE)"
+regsub -all -line {^\s*set_(driving_cell|load)\s.*$} $constraints {} constraints
+if {[regexp {set_driving_cell|set_load} $constraints]} {
+    error "set_driving_cell or set_load is left in the copy of $::env(SDC_FILE)"
 }
 set copy [open build/views/prion_agg_$corner.sdc w]
 puts -nonewline $copy $constraints
