@@ -581,7 +581,10 @@ applies its own derates to them. A Liberty arc cannot hold a bound that
 ignores clock latency, so the switch must apply three bounds of the block's
 SDC again on its pins, each with ``-ignore_clock_latency``: 3250 ps from
 ``cfg_rst_n`` to ``clk``, 1250 ps from ``scan_en`` to ``cfg_clk`` with no
-hold check, and 2500 ps from ``scan_en`` to ``scan_out[15]``. Each arc holds
-only the late delay, so the early arrivals at the outputs are later than in
-the block's own STA, and the switch's hold checks on those outputs need that
-spread as margin.
+hold check, and 2500 ps from ``scan_en`` to ``scan_out[15]``. The models are
+written without the SDC's drivers and output loads, so the switch times its
+own. Each arc holds only the late delay, so the early arrivals at the outputs
+are later than in the block's own STA (by up to 18 ps at SS), and the
+switch's hold checks on those outputs need that spread as margin. The spread
+comes from the ASAP7 libraries' pin capacitance ranges, whose low end the
+min analysis uses.
