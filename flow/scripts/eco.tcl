@@ -131,6 +131,55 @@ foreach net [signal_nets $block] {
         dict set touched_nets $name $net
     }
 }
+
+# Neighbours
+# A new or moved cell can cover the access points that a neighbour's pins
+# had, and the router then stops (DRT-1231) on a net that the repair did not
+# touch. The nets of every cell within 2 um of a touched one are taken up
+# too. Cells are looked up in 10 um bins.
+set bin [expr {10 * $dbu}]
+set reach [expr {2 * $dbu}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+        for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+            dict lappend bins $x,$y $inst
+        }
+    }
+}
+set neighbours [dict create]
+foreach inst $touched_cells {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
+        for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
+            if {![dict exists $bins $x,$y]} {
+                continue
+            }
+            foreach other [dict get $bins $x,$y] {
+                set other_box [$other getBBox]
+                if {[$other_box xMax] >= $x0 && [$other_box xMin] <= $x1 &&
+                    [$other_box yMax] >= $y0 && [$other_box yMin] <= $y1 &&
+                    ![[$other getMaster] isBlock]} {
+                    dict set neighbours [$other getName] $other
+                }
+            }
+        }
+    }
+}
+dict for {name inst} $neighbours {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched_nets [$net getName] $net
+        }
+    }
+}
+puts "ECO: [dict size $neighbours] cells within reach of a touched one"
 set rewired 0
 dict for {name net} $touched_nets {
     if {[$net getWire] ne "NULL"} {
