@@ -62,3 +62,12 @@ ps, area is standard cells plus macros.
      - 0
      - 0
      - 30,450
+   * - R06
+     - 18c1cac
+     - detailed route, ECO (unfinished)
+     - +1.2 (GRT)
+     - 0 (GRT)
+     - +8.1 (FF, GRT)
+     - 0
+     -
+     - 30,363 (GRT)

@@ -111,15 +111,17 @@ Closed:
 Open, the sign-off items each listed in `signoff/pending`:
 
 - Setup at SS (-32.6 ps) and hold at FF (-5.1 ps) on the routed block, the
-  slew misses and the unbuffered `scan_out` ports. The ECO stage on the
-  routed database (`flow/scripts/eco.tcl`) repairs them and has not yet run
-  through: its first attempt ran out of memory beside the sign-off run.
-- Clock skew (112.7 ps at SS) and clock pin slew at TT. A changed tree
-  stage met 342 ps and 77 ps at SS on the global routes, and is not yet
-  routed.
+  slew misses and the unbuffered `scan_out` ports (R05). The ECO stage on
+  the routed database (`flow/scripts/eco.tcl`) repaired them in R06 on
+  estimated wires (setup +6.2 ps, 29 hold buffers, 16 port buffers), and
+  its detailed route had not converged when the session ended (R06).
+- Clock skew (112.7 ps at SS in R05) and clock pin slew at TT. The
+  reworked tree stage (R06) met 342.2 ps and 76.8 ps at SS on the global
+  routes and has been routed; its ECO and sign-off run are not finished.
 - Liberty models: write_timing_model gives each arc its late delay only, so
-  early output arrivals are up to 32.6 ps later in the model than in the
-  block.
+  early output arrivals are later in the model than in the block (32.6 ps
+  at SS in R05; about 18 ps once the views are written without the output
+  load, which commit 6e481ef does, see R06).
 - CI takes about 40 minutes on a clean clone, most of it timing-driven
   placement (20 to 28 minutes) and the mutation check (7 minutes), against
   an aim of 20.
