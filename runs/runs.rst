@@ -64,10 +64,10 @@ ps, area is standard cells plus macros.
      - 30,450
    * - R06
      - 18c1cac
-     - detailed route, ECO (unfinished)
-     - +1.2 (GRT)
-     - 0 (GRT)
-     - +8.1 (FF, GRT)
+     - ECO, final, timing sign-off groups
+     - +0.8
      - 0
-     -
-     - 30,363 (GRT)
+     - -6.7 (FF)
+     - 0
+     - 0 (router)
+     - 30,369

@@ -10,30 +10,34 @@ cycles. It is hardened on ASAP7 as a flat macro with eight SRAM macros at
 ![Routed layout, run R05](runs/r05_route.png)
 
 The design is **not signed off**. The first full pass (run R05) took it to
-GDS and ran the whole sign-off in both modes: the verdict is SIGNOFF FAIL,
-with setup 32.6 ps short at SS on seven lane paths, hold 5.1 ps short at FF
-on six paths, slew misses, and clock skew over its limit. Every miss
-is listed in `signoff/pending` with its figure.
+GDS and ran the whole sign-off in both modes: the verdict was SIGNOFF FAIL,
+with setup 32.6 ps short at SS, hold 5.1 ps short at FF, slew misses and
+clock skew over its limit. Run R06 reworked the clock tree and added an ECO
+stage on the routed database: setup, slew and clock skew are met there, and
+sign-off's timing groups leave one hold path at FF (-6.7 ps) and clock pin
+slew at TT. Every miss is listed in `signoff/pending` with its figure.
 
 ## Targets and results
 
 Figures are from run R05 (flow files of commit 91e7333, RTL frozen at
-fbf6131) unless the row says otherwise. Timing is from `signoff` on the
-routed database with extracted parasitics.
+fbf6131), the last full sign-off run, unless the row names R06 (commit
+18c1cac, sign-off's slack, clocks and electrical groups and our own
+scripts). Timing is from `signoff` on the routed database with extracted
+parasitics.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, `func`, SS | >= 0 | -32.6 ps, 7 endpoints (TT +267.4, FF +404.9) | R05 |
-| Hold, `func` and `shift` | >= 0 at every corner | SS +14.1, TT +7.7, FF -5.1 ps (6 paths) | R05 |
+| Setup, `func`, SS | >= 0 | +0.8 ps (R05: -32.6 ps on 7 endpoints) | R06 |
+| Hold, `func` and `shift` | >= 0 at every corner | FF -6.7 ps on 1 endpoint (R05: SS +14.1, TT +7.7, FF -5.1 ps on 6) | R06 |
 | Setup, `shift` (200 MHz), SS | >= 0 | +2,591 ps | R05 |
 | Throughput (bench workload) | >= 102.4 Gb/s | 102.40 Gb/s | R05 (bench) |
 | Latency (bench workload) | <= 12 cycles | 10 | R05 (bench) |
-| Clock insertion, SS / TT / FF (own script) | <= 350 ps | 326.3 / 264.3 / 232.0 ps | R05 |
-| Clock skew, SS / TT / FF (own script) | <= 80 ps | 112.7 / 82.8 / 68.5 ps | R05 |
-| Clock pin slew at TT | <= 60 ps | 69.5 ps on 7 flops | R05 |
+| Clock insertion, SS / TT / FF (own script) | <= 350 ps | 318.8 / 257.1 / 224.7 ps (R05: 326.3 / 264.3 / 232.0) | R06 |
+| Clock skew, SS / TT / FF (own script) | <= 80 ps | 77.3 / 60.9 / 55.4 ps (R05: 112.7 / 82.8 / 68.5) | R06 |
+| Clock pin slew at TT | <= 60 ps | 75.7 ps on 10 flops (R05: 69.5 ps on 7) | R06 |
 | Outline | 1.5:1, 53% starting utilization | 291.6 x 194.4 um, 53.1% with scan and taps | R04, R05 |
 | Signal layers | M1 to M7 | M2 to M7 (M1 pin access), no router violation | R05 |
-| SLVT share (own script) | <= 35% of cells | 26.8% | R05 |
+| SLVT share (own script) | <= 35% of cells | 27.3% (R05: 26.8%) | R06 |
 | Static IR drop | <= 3% per rail | 0.58% (4.0 mV) | R05 |
 | DRC, LVS | no class beyond a stock block's | no violation; LVS by tracing (no device deck) | R05 |
 | Scan (own script) | 16 chains, every flop a scan flop | 16 of 16 chains shift, 11,621 flops | R05 |
@@ -110,14 +114,13 @@ Closed:
 
 Open, the sign-off items each listed in `signoff/pending`:
 
-- Setup at SS (-32.6 ps) and hold at FF (-5.1 ps) on the routed block, the
-  slew misses and the unbuffered `scan_out` ports (R05). The ECO stage on
-  the routed database (`flow/scripts/eco.tcl`) repaired them in R06 on
-  estimated wires (setup +6.2 ps, 29 hold buffers, 16 port buffers), and
-  its detailed route had not converged when the session ended (R06).
-- Clock skew (112.7 ps at SS in R05) and clock pin slew at TT. The
-  reworked tree stage (R06) met 342.2 ps and 76.8 ps at SS on the global
-  routes and has been routed; its ECO and sign-off run are not finished.
+- Hold at FF: one path, -6.7 ps on `scan_in[4]` (R06). The ECO stage on
+  the routed database (`flow/scripts/eco.tcl`) took setup at SS from
+  -32.6 ps (R05) to +0.8 ps and cleared the slew misses and unbuffered
+  ports. R06 has no full sign-off run yet.
+- Clock pin slew at TT: 75.7 ps on 10 flops against 60 ps (R06). The
+  reworked tree stage of R06 meets the insertion and skew limits on the
+  routed block (77.3 ps of skew at SS), with 2.7 ps to spare.
 - Liberty models: write_timing_model gives each arc its late delay only, so
   early output arrivals are later in the model than in the block (32.6 ps
   at SS in R05; about 18 ps once the views are written without the output
