@@ -86,3 +86,8 @@ min = 102.4
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# Outline at RTL freeze: 291.6 x 194.4 um, 1.5:1, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 56688
