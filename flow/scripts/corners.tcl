@@ -38,6 +38,23 @@ proc read_one_corner {code} {
     }
 }
 
+# Hold on input ports
+# A path from an input port to its first flop has a 0 ps minimum input
+# delay and only a buffer or two. Such paths lost up to 8 ps of hold at FF
+# between the repair at global route and sign-off (scan_in[4] in R06, two
+# scan inputs and the ingress bus in R05), so they are repaired again with
+# their minimum input delays taken 20 ps earlier. The SDC's own delays are
+# put back afterwards.
+proc repair_input_hold {args} {
+    set core_inputs [concat $::ingress [get_ports ts_in*] $::core_scan_inputs]
+    set cfg_inputs [concat $::register_inputs [get_ports {scan_in[15]}]]
+    set_input_delay {*}$::core_arrival -min -20 $core_inputs
+    set_input_delay {*}$::cfg_arrival -min -20 $cfg_inputs
+    repair_timing -hold {*}$args -verbose
+    set_input_delay {*}$::core_arrival -min 0 $core_inputs
+    set_input_delay {*}$::cfg_arrival -min 0 $cfg_inputs
+}
+
 # Reports
 # Setup is taken in functional mode, with scan_en held low, since scan_en and
 # the chains are timed at the 5 ns shift clock in their own mode. Hold is

@@ -426,6 +426,7 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -verbose
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -verbose
+repair_input_hold -hold_margin 10
 
 # Placement
 detailed_placement

@@ -101,6 +101,7 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal -verbose
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5 -skip_pin_swap -skip_buffer_removal -verbose
+repair_input_hold -hold_margin 5 -skip_pin_swap -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 global_connect

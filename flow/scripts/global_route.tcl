@@ -40,10 +40,16 @@ detailed_placement
 global_route -end_incremental -congestion_report_file build/pd/reports/5_1_grt_repair_design.rpt
 
 estimate_parasitics -global_routing
+
+# Setup is repaired with a 30 ps margin. In R06 the endpoints within 30 ps
+# of failing on global routes lost 19 ps on average (8 ps standard
+# deviation) to detailed routing: long nets came out up to 60% above their
+# estimated capacitance, while the clock arrivals moved together.
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -verbose
+repair_timing -setup -setup_margin 30 -verbose
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -verbose
+repair_input_hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/pd/reports/5_1_grt_repair_timing.rpt
