@@ -239,8 +239,9 @@ class Slot:
 
 
 class PrionAggModel:
-    def __init__(self, lanes=8):
+    def __init__(self, lanes=8, hash_pair=hashes):
         self.lanes = lanes
+        self.hash_pair = hash_pair
         self.banks = [[Slot() for _ in range(SLOTS)] for _ in range(BANKS)]
         self.masks = [0] * JOBS
         self.count = 0
@@ -347,7 +348,7 @@ class PrionAggModel:
         stamp = self.count
         self.count = (self.count + 1) & MASK24
         addends = [bf16_to_fp32(value) for value in values]
-        h0, h1 = hashes(job, index)
+        h0, h1 = self.hash_pair(job, index)
         candidates = (self.banks[0][h0], self.banks[1][h1])
 
         # hit
