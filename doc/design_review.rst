@@ -148,14 +148,13 @@ outcome on the design as it stands, with the run that gave it.
        more evictions under load. Jobs of different parity classes never
        share a pair.
      - low
-     - Open. A hash that is not parity-preserving (for example h1 built
-       with multiplication by x in GF(2^8)) gives every pair. The change
-       touches the RTL, the model, the bench's key construction and this
-       specification together and is left for the next round, with its
-       own review.
-     - model test of the hash values; bench ``lookup`` builds collisions
-       with the present formula
-     - open
+     - None. The pair is kept, because a second hash with every pair gave
+       no measurable gain in the reference model (see below).
+     - ``model/hash_pair.py`` (821dec1); model test of the hash values; bench
+       ``lookup`` builds collisions with the present formula
+     - kept. Evictions changed by -2% to +4% and forwards by -8% to +17%,
+       inside the spread between seeds. The hash path has 670.1 ps of
+       slack at placement (R05, SS), so timing was not the obstacle.
    * - OWN-4
      - Round 1 of key K completes in bank 0. Round 2 allocates bank 0 again,
        and the slot is then evicted. A retransmit of round 2 misses, finds
@@ -167,3 +166,89 @@ outcome on the design as it stands, with the run that gave it.
      - bench ``lookup`` (fails on the previous RTL); model test; slot
        protocol model mutant ``shadow_clear``
      - bench passes (R05)
+
+Hash pair measurement
+---------------------
+
+The review asked whether the tie between h0 and h1 (OWN-3) costs evictions
+or end-host forwards. Every rotation in h1 is by an odd amount and moves the
+even bits of a byte to odd positions. Two parities are therefore tied: the
+even bits of h0 against the odd bits of h1, and the odd bits of h0 against
+the even bits of h1. That is why a job reaches 2^14 of the 2^16 slot pairs.
+
+We compared the present pair with one that differs only in h1, where byte 0
+is multiplied by x in GF(2^8) (modulo x^8 + x^4 + x^3 + x + 1) before its
+rotation. This reaches all 2^16 pairs and costs three XOR gates. Note that
+multiplying all four bytes by x leaves the reach at 2^14, as the script
+prints. ``model/hash_pair.py`` runs the reference model with either pair.
+
+The workload has four jobs (1, 6, 11 and 12, with 4, 8, 16 and 32 peers)
+and a fixed number of live keys with random 32-bit indices. Each block
+comes from a random live key and one of its peers that has not sent yet, and
+a finished key is replaced by a new one. 2% of blocks are sent again as
+retransmits between 1 and 2,048 blocks later. Rates count 300,000 blocks
+after 20,000 of warm-up. Live slots exceed live keys because the remaining
+peers of an evicted key start a partial that never completes and is itself
+evicted later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Live keys (of 512 slots)
+     - Seed
+     - Live slots
+     - Evictions per 1,000 blocks
+     - Forwards per 1,000 blocks
+   * - 25%
+     - 7
+     - 33.2% / 33.5%
+     - 9.38 / 9.79
+     - 0.35 / 0.40
+   * - 25%
+     - 8
+     - 33.1% / 32.8%
+     - 9.29 / 9.24
+     - 0.42 / 0.39
+   * - 50%
+     - 7
+     - 65.0% / 64.9%
+     - 55.81 / 56.53
+     - 0.73 / 0.73
+   * - 50%
+     - 8
+     - 65.2% / 65.1%
+     - 56.46 / 55.42
+     - 0.77 / 0.90
+   * - 85%
+     - 7
+     - 87.8% / 88.0%
+     - 184.66 / 184.59
+     - 3.07 / 2.87
+   * - 85%
+     - 8
+     - 88.2% / 87.7%
+     - 180.49 / 184.19
+     - 2.75 / 2.85
+
+Each cell gives the present pair first and the full-reach pair second
+(``python3 model/hash_pair.py 7`` and ``... 8`` at commit 821dec1, about
+50 s each). We would have changed the hash for a drop of a quarter or more
+in evictions or forwards at any of the three loads. Evictions moved by at
+most 4% in either direction. Forwards are rare (about 100 to 900 in a run),
+and their changes of -8% to +17% go both ways and are of the size that a
+second seed gives alone. With random keys, any pair of full reach spreads
+the keys evenly over all 2^16 pairs, so the other full-reach variants would
+give the same figures. Strided or clustered indices were not run. The
+fourfold chance in the failing case applies to two keys that already share
+h0, and it did not show in the eviction rate.
+
+The hash path was timed on the placed database of R05 with placement
+parasitics at SS in functional mode (``report_checks -through`` the output
+pins of the 56 ``u_ingress/hash`` cells). The worst path runs from
+``u_ingress/in_side[33]`` through three XNOR2 levels into
+``u_slot_state/bank_flops[1].candidate[5]`` with 670.1 ps of slack. The
+worst into the ``rd_hash`` registers has 703.8 ps, and the worst hold
+through the hash 119.9 ps. Each XNOR2 on these paths takes 24 to 36 ps, so
+the multiplication by x would add at most one such level, about 35 ps. The
+same session gave +43.7 ps for the whole design, as R05 recorded at
+placement.

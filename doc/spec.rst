@@ -553,8 +553,8 @@ The RTL is frozen at commit fbf6131, the last commit that changed ``rtl/``.
 Coverage (100% of lines and branches) and the mutation check run in CI from
 commit f378139 on. From here an RTL change needs a reason from a report, a
 review finding or a failing test, and the commit that makes it names that
-reason. The open review finding OWN-3 (hash reach) is such a reason, and is
-not yet acted on.
+reason. Review finding OWN-3 (hash reach) was such a reason. It was measured
+on the reference model and the hash pair was kept (``doc/design_review.rst``).
 
 Integration
 -----------

@@ -128,7 +128,9 @@ Open, the sign-off items each listed in `signoff/pending`:
 - CI takes about 40 minutes on a clean clone, most of it timing-driven
   placement (20 to 28 minutes) and the mutation check (7 minutes), against
   an aim of 20.
-- The hash pair covers only a quarter of the slot pairs of a job (OWN-3 in
-  `doc/design_review.rst`).
+- The hash pair covers only a quarter of the slot pairs of a job. It is
+  kept, since a pair with every slot pair gave no measurable drop in
+  evictions or forwards on random keys in the reference model (OWN-3 in
+  `doc/design_review.rst`). Strided indices were not measured.
 - Three mutants in the age wrap compares survive, since a bench run cannot
   reach 2^24 blocks in its time.
