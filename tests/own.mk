@@ -93,3 +93,12 @@ liberty-accuracy-selftest: $(LIBERTY_DB) $(LIBERTY_SPEF) $(LIBERTY_MODELS) scrip
 	grep -q '^SS model could not be timed' $(OWN_BUILD)/liberty_selftest/no_bound.log
 	grep -q '^liberty_accuracy: FAIL' $(OWN_BUILD)/liberty_selftest/no_bound.log
 	@echo "liberty-accuracy-selftest: the TT model without reg_ack and an SDC without the cfg_rst_n bound were caught"
+
+# Setup slack of the accumulate loop and of the macro read data to the east
+# pins, on the final database with sign-off's SS parasitics
+.PHONY: risk-paths
+risk-paths: build/pd/6_final.odb build/signoff/prion_agg/parasitics/SS.spef scripts/risk_paths.tcl
+	mkdir -p $(OWN_BUILD)
+	$(OWN_OPENROAD) scripts/risk_paths.tcl > $(OWN_BUILD)/risk_paths.log 2>&1 || \
+		{ tail -n 20 $(OWN_BUILD)/risk_paths.log; exit 1; }
+	grep -E '^(accumulate|macro|beat)' $(OWN_BUILD)/risk_paths.log
