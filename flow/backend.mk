@@ -13,7 +13,7 @@ cts: place
 
 grt: cts
 	$(PD_STAGE) grt $(PD_DIR)/5_1_grt.odb \
-	    $(PD_DIR)/4_cts.odb $(PD_SDC) $(PD_SETTINGS) $(PD_CORNERS) flow/scripts/global_route.tcl -- \
+	    $(PD_DIR)/4_cts.odb $(PD_SDC) $(PD_SETTINGS) $(PD_CORNERS) flow/scripts/clock_leaves.tcl flow/scripts/global_route.tcl -- \
 	    $(PD_OPENROAD) flow/scripts/global_route.tcl
 
 route: grt

@@ -38,6 +38,17 @@ proc read_one_corner {code} {
     }
 }
 
+# Global routing layer adjustments
+# M2 carries the cell rails and most pin access, and M3 the first escapes, so
+# they keep the most room in reserve. The upper layers lose some tracks to
+# the M5 and M6 straps already, which global routing counts as blockage.
+proc grt_layer_adjustments {} {
+    set_global_routing_layer_adjustment M2 0.50
+    set_global_routing_layer_adjustment M3 0.35
+    set_global_routing_layer_adjustment M4 0.20
+    set_global_routing_layer_adjustment M5-M7 0.10
+}
+
 # Hold on input ports
 # A path from an input port to its first flop has a 0 ps minimum input
 # delay and only a buffer or two. Such paths lost up to 8 ps of hold at FF
