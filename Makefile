@@ -19,6 +19,7 @@ all: place
 -include flow/flow.mk
 -include flow/backend.mk
 -include tests/own.mk
+-include flow/handoff.mk
 
 # Function: lock, design, bench, coverage and mutant checks of the sign-off command,
 # then the unit tests and the four-state reset check

@@ -1,0 +1,118 @@
+# Hand-off views of prion_agg from the closed database, with their checks
+
+PYTHON_EXE ?= python3
+HANDOFF_CHECKS := build/handoff_checks
+HANDOFF_SELFTEST := build/own/handoff
+HANDOFF_LAYER_MAP := $(PD_PLATFORM)/KLayout/asap7.lyt
+HANDOFF_LEF := $(PD_VIEWS)/prion_agg.lef
+HANDOFF_PIN_ORDER := $(PD_VIEWS)/prion_agg.pin_order
+HANDOFF_LIBS := $(foreach corner,SS TT FF,$(PD_VIEWS)/prion_agg_$(corner).lib)
+HANDOFF_SDC_INPUTS := $(PD_DIR)/6_final.odb $(PD_DIR)/6_final.spef $(PD_SETTINGS) $(PD_CORNERS) \
+                      flow/scripts/mode_sdc.tcl
+
+OWN_SELFTESTS += lef-gds-compare-selftest pin-order-check-selftest timestamp-path-selftest \
+                 handoff-selftest
+
+.PHONY: handoff handoff-run-name mode_sdc view-checks lef-gds-compare pin-order-check \
+        timestamp-path lef-gds-compare-selftest pin-order-check-selftest \
+        timestamp-path-selftest handoff-selftest
+
+# Each mode's SDC as resolved on the final database
+mode_sdc: final
+	$(PD_STAGE) sdc_func $(PD_VIEWS)/prion_agg_func.sdc \
+	    $(HANDOFF_SDC_INPUTS) constraints/prion_agg.sdc -- \
+	    env SDC_MODE=func $(PD_OPENROAD) flow/scripts/mode_sdc.tcl
+	$(PD_STAGE) sdc_shift $(PD_VIEWS)/prion_agg_shift.sdc \
+	    $(HANDOFF_SDC_INPUTS) constraints/prion_agg_shift.sdc -- \
+	    env SDC_MODE=shift $(PD_OPENROAD) flow/scripts/mode_sdc.tcl
+
+# Checks of the views
+lef-gds-compare: gds views
+	mkdir -p $(HANDOFF_CHECKS)
+	$(PYTHON_EXE) scripts/lef_gds_compare.py $(HANDOFF_LEF) $(PD_DIR)/6_final.gds \
+	    --layer-map $(HANDOFF_LAYER_MAP) > $(HANDOFF_CHECKS)/lef_gds_compare.log 2>&1; \
+	    status=$$?; cat $(HANDOFF_CHECKS)/lef_gds_compare.log; exit $$status
+
+pin-order-check: views final
+	mkdir -p $(HANDOFF_CHECKS)
+	python3 scripts/pin_order_check.py $(HANDOFF_PIN_ORDER) $(PD_DIR)/6_final.def \
+	    > $(HANDOFF_CHECKS)/pin_order_check.log 2>&1; \
+	    status=$$?; cat $(HANDOFF_CHECKS)/pin_order_check.log; exit $$status
+
+# Two copies in a column, timed on the Liberty models
+timestamp-path: views
+	mkdir -p $(HANDOFF_CHECKS)
+	sta -no_init -no_splash -exit scripts/timestamp_path.tcl \
+	    > $(HANDOFF_CHECKS)/timestamp_path.log 2>&1; \
+	    status=$$?; grep -E '^(link|corner|SS|TT|FF|timestamp_path)' $(HANDOFF_CHECKS)/timestamp_path.log; \
+	    exit $$status
+
+view-checks: lef-gds-compare pin-order-check timestamp-path
+
+# The hand-off set, RUN naming the run it comes from
+handoff-run-name:
+	@test -n "$(RUN)" || { echo "handoff: name the run the views come from, as in make handoff RUN=R07"; exit 1; }
+
+handoff: handoff-run-name gds views mode_sdc view-checks
+	RUN=$(RUN) scripts/handoff.sh
+
+# Selftests, each passing only if its bad input is caught
+
+# One pin moved by one M5 track, and an M9 obstruction over the supply straps
+lef-gds-compare-selftest: $(HANDOFF_LEF) $(PD_DIR)/6_final.gds scripts/lef_gds_compare.py tests/cases/bad_lef.py
+	mkdir -p $(HANDOFF_SELFTEST)
+	python3 tests/cases/bad_lef.py $(HANDOFF_LEF) $(HANDOFF_SELFTEST)/moved_pin.lef --move 'ts_in[5]' 0.048
+	! $(PYTHON_EXE) scripts/lef_gds_compare.py $(HANDOFF_SELFTEST)/moved_pin.lef $(PD_DIR)/6_final.gds \
+	    --layer-map $(HANDOFF_LAYER_MAP) > $(HANDOFF_SELFTEST)/moved_pin.log 2>&1
+	grep -F 'MISMATCH pin ts_in[5]:' $(HANDOFF_SELFTEST)/moved_pin.log
+	grep -q '^lef_gds_compare: FAIL' $(HANDOFF_SELFTEST)/moved_pin.log
+	python3 tests/cases/bad_lef.py $(HANDOFF_LEF) $(HANDOFF_SELFTEST)/m9_obstruction.lef --obstruct-m9
+	! $(PYTHON_EXE) scripts/lef_gds_compare.py $(HANDOFF_SELFTEST)/m9_obstruction.lef $(PD_DIR)/6_final.gds \
+	    --layer-map $(HANDOFF_LAYER_MAP) > $(HANDOFF_SELFTEST)/m9_obstruction.log 2>&1
+	grep -F 'MISMATCH supply: LEF obstructions on M9 cover the supply pins' $(HANDOFF_SELFTEST)/m9_obstruction.log
+	grep -q '^lef_gds_compare: FAIL' $(HANDOFF_SELFTEST)/m9_obstruction.log
+	@echo "lef-gds-compare-selftest: a moved pin and an obstruction over the M9 straps were caught"
+
+# ts_out[3] and ts_out[4] swapped in the south section
+pin-order-check-selftest: $(HANDOFF_PIN_ORDER) $(PD_DIR)/6_final.def scripts/pin_order_check.py
+	mkdir -p $(HANDOFF_SELFTEST)
+	awk '$$0 == "ts_out[3]" { held = $$0; next } { print } $$0 == "ts_out[4]" && held != "" { print held; held = "" }' \
+	    $(HANDOFF_PIN_ORDER) > $(HANDOFF_SELFTEST)/swapped.pin_order
+	! cmp -s $(HANDOFF_PIN_ORDER) $(HANDOFF_SELFTEST)/swapped.pin_order
+	! python3 scripts/pin_order_check.py $(HANDOFF_SELFTEST)/swapped.pin_order $(PD_DIR)/6_final.def \
+	    > $(HANDOFF_SELFTEST)/swapped.log 2>&1
+	grep -F 'MISMATCH #S: ts_out[3]' $(HANDOFF_SELFTEST)/swapped.log
+	grep -q '^pin_order_check: FAIL' $(HANDOFF_SELFTEST)/swapped.log
+	@echo "pin-order-check-selftest: two swapped pins were caught"
+
+# The SS model without the setup and hold arcs of ts_in[7]
+timestamp-path-selftest: $(HANDOFF_LIBS) scripts/timestamp_path.tcl
+	mkdir -p $(HANDOFF_SELFTEST)/views
+	awk '/^ *pin\("ts_in\[7\]"\) *\{/ { inside = 1 } \
+	     inside && /^ *timing\(\) *\{/ { skip = 1; depth = 0 } \
+	     skip { depth += gsub(/\{/, "{"); depth -= gsub(/\}/, "}"); if (depth == 0) { skip = 0; dropped++ } next } \
+	     inside && /^ *\} *$$/ { inside = 0 } \
+	     { print } \
+	     END { exit dropped != 2 }' \
+	    $(PD_VIEWS)/prion_agg_SS.lib > $(HANDOFF_SELFTEST)/views/prion_agg_SS.lib
+	cp $(PD_VIEWS)/prion_agg_TT.lib $(PD_VIEWS)/prion_agg_FF.lib $(HANDOFF_SELFTEST)/views/
+	! env TIMESTAMP_VIEWS=$(HANDOFF_SELFTEST)/views sta -no_init -no_splash -exit scripts/timestamp_path.tcl \
+	    > $(HANDOFF_SELFTEST)/no_arcs.log 2>&1
+	grep -E '^SS setup: 47 of 48 links timed' $(HANDOFF_SELFTEST)/no_arcs.log
+	grep -q '^timestamp_path: FAIL' $(HANDOFF_SELFTEST)/no_arcs.log
+	@echo "timestamp-path-selftest: a model without the arcs of one ts_in bit was caught"
+
+# The view set without the FF model and with an empty LEF
+handoff-selftest: $(HANDOFF_LIBS) $(HANDOFF_LEF) scripts/handoff.sh
+	rm -rf $(HANDOFF_SELFTEST)/partial
+	mkdir -p $(HANDOFF_SELFTEST)/partial/views
+	for file in $(PD_VIEWS)/*; do ln -s $(abspath .)/$$file $(HANDOFF_SELFTEST)/partial/views/; done
+	rm $(HANDOFF_SELFTEST)/partial/views/prion_agg_FF.lib $(HANDOFF_SELFTEST)/partial/views/prion_agg.lef
+	touch $(HANDOFF_SELFTEST)/partial/views/prion_agg.lef
+	! env RUN=selftest HANDOFF_VIEWS=$(HANDOFF_SELFTEST)/partial/views \
+	    HANDOFF_OUT=$(HANDOFF_SELFTEST)/partial/out scripts/handoff.sh > $(HANDOFF_SELFTEST)/partial.log 2>&1
+	grep -F 'missing or empty: $(HANDOFF_SELFTEST)/partial/views/prion_agg_FF.lib' $(HANDOFF_SELFTEST)/partial.log
+	grep -F 'missing or empty: $(HANDOFF_SELFTEST)/partial/views/prion_agg.lef' $(HANDOFF_SELFTEST)/partial.log
+	! grep -F 'missing or empty: $(HANDOFF_SELFTEST)/partial/views/prion_agg_SS.lib' $(HANDOFF_SELFTEST)/partial.log
+	test ! -e $(HANDOFF_SELFTEST)/partial/out
+	@echo "handoff-selftest: a view set without the FF model and with an empty LEF was refused"
