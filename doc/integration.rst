@@ -1,0 +1,395 @@
+Prion-AGG integration notes
+===========================
+
+The switch places 32 copies of Prion-AGG in two columns of 16. Each copy is
+a hard macro of 291.6 x 194.4 um with its own clock tree, fed by the ingress
+pipe on its west edge and read by the egress pipe on its east edge. Within a
+column the copies pass the 48-bit switch timestamp from one to the next,
+each ``ts_out`` bit running straight down into the ``ts_in`` bit of the copy
+below, and the switch's M8 and M9 supply straps run on through every copy at
+the 10.8 um pitch of the switch grid. These notes give what the engineer who
+places the copies needs beyond the port list in ``interface.rst``.
+
+Figures name the run they come from. Runs R05 and R06 are records in
+``runs/``, and the figures marked R06 for views were made by
+``make handoff RUN=R06`` on the routed, ECO'd database of R06. The block is
+not signed off yet (see ``README.md``), and these figures will be renewed
+from the closure run.
+
+Hand-off views
+--------------
+
+``make handoff RUN=<run>`` builds the views from the final database, checks
+them, and collects them in ``build/handoff/``. Nothing in it is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``prion_agg.gds``
+     - Layout, streamed from the final DEF with the kit's cell GDS. The
+       fakeram macros have no layout in the kit and stay empty cells.
+   * - ``prion_agg.lef``
+     - Abstract: outline, signal pins, M9 supply pins, obstructions
+   * - ``prion_agg.pin_order``
+     - Every signal port under its edge (``#N``, ``#S``, ``#E``, ``#W``),
+       north and south from west to east, east and west from south to north.
+       The supply pins are the M9 straps and are not listed.
+   * - ``prion_agg_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Timing models, one corner each
+   * - ``prion_agg.v``
+     - Final netlist with the scan chains, without fill and taps
+   * - ``prion_agg_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - Parasitics. ASAP7 has one set of extraction rules, so the three are
+       one extraction under three names.
+   * - ``prion_agg_func.sdc``, ``prion_agg_shift.sdc``
+     - The block's constraints in each mode, written out on the final
+       database (see below)
+   * - ``MANIFEST``
+     - Run name, commit and whether the tree had uncommitted changes, the
+       database's checksum, and the sha256 and source of every file
+   * - ``checks/``
+     - Logs of the three checks below
+
+Our SDC counts each port budget from the mean clock arrival at the
+registers, which a helper of the sign-off command finds on the routed
+block. The hand-off SDC is written by OpenSTA after that step, so each
+budget names the register clock pin it counts from and the file reads
+without the helper.
+
+The target fails when any file is missing or empty, and when one of its
+checks fails:
+
+* ``scripts/lef_gds_compare.py`` reads the LEF and the GDS together. It
+  compares the outline, every signal pin's name, layer and rectangle to the
+  nanometre, and the supply straps (layer, full height, 10.8 um pitch, VDD
+  and VSS 5.4 um apart), and checks that the obstructions and pins cover
+  every shape drawn on M1 to M9. Which net an unlabelled strap belongs to is
+  left to LVS.
+* ``scripts/pin_order_check.py`` holds the pin-order file to the DEF: each
+  port listed once, under the edge it sits on, in order along it.
+* ``scripts/timestamp_path.tcl`` times the timestamp link between two
+  copies on the Liberty models (below).
+
+Each has a selftest in ``make own-selftests`` that feeds it a bad input: a
+LEF with ``ts_in[5]`` moved by one M5 track, a LEF with an M9 obstruction
+over the supply pins, a pin order with two pins swapped, an SS model without
+the arcs of ``ts_in[7]``, and a view set without its FF model.
+
+Outline and pins
+----------------
+
+Every copy must be placed R0, and the LEF gives no symmetry for that
+reason. The supply straps sit at fixed offsets within the 10.8 um pitch, and
+a mirrored copy moves them off the grid (mirrored about the y axis, VSS
+would land 9.3 um into the pitch instead of 1.5 um). The timestamp also
+runs north to south only.
+
+.. list-table:: Pins, run R06 (LEF)
+   :header-rows: 1
+   :widths: 10 44 12 34
+
+   * - Edge
+     - Ports
+     - Layer
+     - Span (um)
+   * - West
+     - ``blk_data``, ``blk_valid``, ``clk``, ``rst_n``, ``blk_side``
+       (323 pins)
+     - M4
+     - y along the whole edge, ``clk`` at y = 89.532
+   * - East
+     - ``beat_valid``, ``beat_data`` (609 pins)
+     - M4
+     - y along the whole edge
+   * - North
+     - ``cfg_clk``, ``cfg_rst_n``, ``reg_*`` (85 pins)
+     - M5
+     - x = 17.76 to 37.944, at a 0.24 um pitch
+   * - North
+     - ``ts_in[47:0]``
+     - M5
+     - x = 39.564 + 0.48 *i* (centre of bit *i*)
+   * - South
+     - ``ts_out[47:0]``
+     - M5
+     - the same x as ``ts_in``, bit for bit
+   * - South
+     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]`` (33 pins)
+     - M5
+     - x = 144.96 to 152.664
+
+Signal pins are 24 nm wide and 84 nm deep at the die edge. The LEF
+obstructs the implant layers and M1 to M7 over the whole outline, because
+cells, macros and signal wires fill it. M8 is obstructed only under the
+block's own straps, and M9 holds the supply pins and nothing else. The M8
+tracks between the straps are therefore open, but the block was extracted
+with nothing above M7 other than its own grid, so any switch wire there adds
+coupling that the models and the SPEF do not hold. We advise keeping switch
+signals off M8 and M9 over the block.
+
+Power grid
+~~~~~~~~~~
+
+The block's grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, and M7,
+M8 and M9 straps at 10.8 um. Every strap runs to the die edge, so that the
+grid continues into the next copy.
+
+.. list-table:: Supply straps at 10.8 um, run R06
+   :header-rows: 1
+   :widths: 12 14 14 30 30
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - VSS centres (um)
+     - VDD centres (um)
+   * - M9 (pins)
+     - vertical
+     - 1.6
+     - x = 1.5 + 10.8 *k*, 27 straps
+     - x = 6.9 + 10.8 *k*, 27 straps
+   * - M8
+     - horizontal
+     - 1.6
+     - y = 1.77 + 10.8 *k*, 18 straps
+     - y = 7.17 + 10.8 *k*, 18 straps
+
+The outline is 27 pitches wide and 18 high, so the pattern repeats exactly
+from one copy to the next when each copy's origin sits on a grid point. The
+switch connects to the block only through the M9 pins, which run the full
+height of the copy. Its own M9 straps must lie on the same x positions and
+cross the gaps between copies, which makes each strap continuous down the
+whole column. The database also marks the short pieces where the rails and
+the M6 to M8 straps meet the die edge as supply pins. The LEF leaves them
+out on purpose, so that no tool tries to connect there. They are in the
+GDS, and touch other metal only where something abuts the copy.
+
+Stacking in a column
+--------------------
+
+The north edge carries the register port and ``ts_in``, and the south edge
+carries ``ts_out`` and scan. Copies therefore cannot abut north to south
+without burying their register pins. We place them with a gap of one grid
+pitch (10.8 um) above each copy. A gap that is a whole number of pitches
+keeps every copy's origin on the grid, and one pitch is enough, as the
+following count shows.
+
+The gap above a copy holds:
+
+* the 85 register wires into its north pins (x = 17.76 to 37.944 um),
+* the 33 scan wires of the copy above, into its south pins
+  (x = 144.96 to 152.664 um),
+* the 48 timestamp wires, straight down on M5 at the pin positions,
+* the switch's own supply straps, which in a 10.8 um gap means one VDD and
+  one VSS strap on M8, and the M9 straps that join the copies' pins.
+
+The 118 register and scan wires run along the gap on the horizontal layers.
+A 10.8 um gap has 225 tracks on M4 (48 nm pitch) and 168 on M6 (64 nm
+pitch), so M4 alone holds them about twice over. Where the register bus
+enters the gap, from the west or the east end of the column, is the
+switch's choice. Entering from the west keeps it clear of the timestamp
+wires, which all lie east of the register pins. A column of 16 copies with a
+gap above each is then 16 x (194.4 + 10.8) = 3283.2 um tall. The lowest copy
+also needs room below for its scan pins.
+
+Timestamp path between two copies
+---------------------------------
+
+``ts_in`` is registered once on ``clk`` inside each copy and driven out on
+``ts_out``, so the path from one copy to the next starts at a register in
+the upper copy and ends at a register in the lower one, one ``clk`` period
+(1.25 ns) later. ``scripts/timestamp_path.tcl`` builds a netlist of two
+copies, links them with 10.8 um of M5 (1.85 fF from the platform's layer
+capacitance), and times all 48 bits on the Liberty models at each corner.
+Both copies get ``clk`` at the same instant and the clock is propagated,
+because each model's arcs already contain its own clock tree.
+
+.. list-table:: Worst bit of the timestamp link, Liberty models of run R06
+   :header-rows: 1
+   :widths: 10 10 20 20 20 20
+
+   * - Corner
+     - Check
+     - Clock to ``ts_out`` (ps)
+     - ``ts_in`` setup or hold (ps)
+     - Uncertainty (ps)
+     - Slack (ps)
+   * - SS
+     - setup
+     - 551.7
+     - -106.8
+     - 30
+     - +775.1
+   * - SS
+     - hold
+     - 493.7
+     - 154.0
+     - 8
+     - +331.7
+   * - TT
+     - setup
+     - 427.5
+     - -117.2
+     - 30
+     - +909.7
+   * - TT
+     - hold
+     - 378.4
+     - 144.9
+     - 8
+     - +225.5
+   * - FF
+     - setup
+     - 362.3
+     - -116.4
+     - 30
+     - +974.1
+   * - FF
+     - hold
+     - 315.2
+     - 142.3
+     - 8
+     - +164.9
+
+For example at SS, the latest bit leaves the upper copy 551.7 ps after the
+clock edge at its pin. The lower copy needs it no later than 106.8 ps after
+its own next edge (the setup arc is negative because its clock tree delays
+the capturing register), so the slack is 1250 - 30 - 551.7 + 106.8 =
+775.1 ps. The models carry no OCV derate. With 5% on each copy's clock tree,
+the launch and capture trees of two copies can differ by up to 10% of the
+insertion delay (22 ps at FF), and the models' early output arrivals run
+late by up to about 19 ps (R05, see below). Both together, about 41 ps, are
+far below the 164.9 ps of hold slack at FF. The link's resistance (about
+0.2 kohm) is left out, which costs well under 1 ps. With no gap at all the clock to
+``ts_out`` is about 5 ps shorter, for 162.4 ps of hold slack at FF
+(``TIMESTAMP_GAP_UM=0``).
+
+Clocks
+------
+
+The switch drives ``clk`` and ``cfg_clk`` to each copy's west and north
+pins. The block's own tree then adds the insertion delay below before its
+registers see the edge. The port budgets of the block (550 ps in on the
+ingress, 500 ps out on the egress, 450 ps each way on the timestamp) count
+from the mean register arrival, so to balance the pipes against a copy, the
+switch should clock its pipe registers about that mean later than it clocks
+the copy's ``clk`` pin, or clock the copy's pin that much earlier.
+
+.. list-table:: Clock arrival at the block's registers, run R06
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ``clk`` (ps)
+     - SS
+     - TT
+     - FF
+   * - Insertion, latest sink
+     - 318.8
+     - 257.1
+     - 224.7
+   * - Skew
+     - 77.3
+     - 60.9
+     - 55.4
+   * - Mean register arrival
+     - 288.6
+     - 228.5
+     - 194.6
+   * - Liberty clock tree path, min to max (rise)
+     - 226.9 to 310.7
+     - 185.6 to 251.5
+     - 161.2 to 220.7
+
+Insertion and skew are from ``scripts/clock_report.tcl``
+(``runs/r06_tree_eco.rst``), without OCV. The mean arrival is from the log of
+``flow/scripts/mode_sdc.tcl``, midway between the early and late arrival of
+each register. Both use the final database with its SPEF. ``cfg_clk`` reaches its
+registers 56.3, 42.5 and 34.5 ps after its pin on average (SS, TT, FF, same
+log), which matters little against the 2.0 ns budgets of the register port.
+The Liberty models contain these delays in every arc, so a switch STA that
+uses them with propagated clocks needs no latency setting of its own for the
+block.
+
+Resets
+------
+
+Each clock domain has its own synchronous, active-low reset, timed like the
+interface beside it. ``rst_n`` enters on the west edge with the ingress
+budget (550 ps on ``clk``), and ``cfg_rst_n`` on the north edge with the
+register port's (2.0 ns on ``cfg_clk``). The switch can assert either one
+alone, in mid-traffic. ``interface.rst`` (Resets) gives the exact edges.
+
+A core reset alone clears the slot table, the job masks and the counters,
+and every block in flight at that moment returns no beat. The egress pipe
+pairs headers with beats by count, so it must reset its header queue with
+the same ``rst_n``, and the timing of that reset matters. When ``rst_n`` is
+sampled low at edge *k*, the headers of blocks sampled at *k-8* or later
+must be dropped. The beat of a block sampled at *k-9* still arrives, and the
+egress pipe samples it at edge *k+1*, so a queue that is simply cleared at
+edge *k* loses its header and is off by one from then on. Blocks presented
+while ``rst_n`` is low are ignored and must not be queued. The first block served is the one sampled at the first edge that
+samples ``rst_n`` high. Software must also write the job masks again, since
+every mask reads zero after a core reset and a zero mask forwards every
+block. The register port keeps running during a core reset, and
+``STATUS.CORE_RESET`` shows it.
+
+A configuration reset alone returns the register port to idle and leaves
+the core running with its table, masks and counters. An access that was in
+flight may or may not have taken effect, so software should repeat it after
+the reset.
+
+IR drop
+-------
+
+The static drop limit of 3% per rail, taken with 5 mW for each 256x256 and
+3 mW for each 256x128 macro, is the block's share of the chip's budget. The
+switch grid's own drop down to the block's M9 pins adds to it, so the rest
+of the chip budget is what the switch grid may use.
+
+.. list-table:: Static drop, run R05 (full sign-off)
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Rail
+     - Worst drop
+     - Share used of 3%
+   * - VDD
+     - 4.03 mV (0.58% of 0.70 V)
+     - about one fifth
+   * - VSS
+     - 4.00 mV (0.57%)
+     - about one fifth
+
+Sign-off computed these at 81.7 mW, the bench workload's power at TT, with
+an ideal supply on each of the 27 M9 straps of each net. Each copy draws
+about 117 mA, about 4.3 mA per strap, and the 32 copies about 3.7 A.
+
+What the views leave out
+------------------------
+
+* The Liberty models carry the block's own arcs with the clock tree inside,
+  at one corner each, and leave out OCV derates, drivers and loads, which
+  the switch applies. ``spec.rst`` (Integration) lists the three bounds of
+  the block's SDC that no Liberty arc can hold and that the switch must
+  apply again on its pins.
+* Each arc carries only the late delay, so the early output arrivals in the
+  models are later than in the block's own STA. On the R05 database that
+  was 18.3 ps at SS with the views written as now, and 18.7 ps at FF before
+  the output load was taken out of them (``signoff/pending``, row
+  ``liberty_accuracy``). The switch's hold checks on the block's outputs
+  need that spread as margin. The R06 models were not compared with the
+  block's own STA for these notes.
+* The models carry no power. The block's power is 81.7 mW on the bench
+  workload at TT (R05).
+* Every figure that involves the SRAM macros is an estimate, since their
+  Liberty is typical only and the block derates it by 10% at every corner.
+  That includes the Liberty models, the drop and the power (whose macro part,
+  54.6 mW, is the macros' stated figure).
+* The GDS has no layout for the fakeram macros, which the kit provides as
+  abstracts only. A chip-level DRC or LVS sees empty cells there.
+* The hand-off SDC of the functional mode leaves ``scan_en`` free, as the
+  flow timed it, and bounds ``scan_en`` to ``scan_out[15]``. Sign-off holds
+  ``scan_en`` low in that mode instead.

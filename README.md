@@ -68,6 +68,7 @@ numpy, and rumur for `make model`.
 | `make scan-sim` | shifts a pattern through all 16 chains of the placed netlist |
 | `make signoff` | the whole flow to GDS and views, the full sign-off run and our own target scripts with their selftests (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make own-selftests` | each own target script on a bad input, which it must fail |
+| `make handoff RUN=R06` | the hand-off views of the final database (GDS, LEF, pin order, Liberty, netlist, SPEF, SDC of each mode) in `build/handoff/`, checked, with a manifest |
 
 Each stage reruns only when the content of its inputs changes. `build/`
 holds every result and is never committed.
@@ -84,7 +85,7 @@ holds every result and is never committed.
 | `flow/` | synthesis settings and our own Tcl stages |
 | `scripts/` | the floorplan check, scan netlist tracer and target scripts |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records and layout pictures |
 
 ## Status
