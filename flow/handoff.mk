@@ -11,11 +11,11 @@ HANDOFF_SDC_INPUTS := $(PD_DIR)/6_final.odb $(PD_DIR)/6_final.spef $(PD_SETTINGS
                       flow/scripts/mode_sdc.tcl
 
 OWN_SELFTESTS += lef-gds-compare-selftest pin-order-check-selftest timestamp-path-selftest \
-                 handoff-selftest
+                 column-route-selftest handoff-selftest
 
 .PHONY: handoff handoff-run-name mode_sdc view-checks lef-gds-compare pin-order-check \
-        timestamp-path lef-gds-compare-selftest pin-order-check-selftest \
-        timestamp-path-selftest handoff-selftest
+        timestamp-path column-route lef-gds-compare-selftest pin-order-check-selftest \
+        timestamp-path-selftest column-route-selftest handoff-selftest
 
 # Each mode's SDC as resolved on the final database
 mode_sdc: final
@@ -47,7 +47,14 @@ timestamp-path: views
 	    status=$$?; grep -E '^(link|corner|SS|TT|FF|timestamp_path)' $(HANDOFF_CHECKS)/timestamp_path.log; \
 	    exit $$status
 
-view-checks: lef-gds-compare pin-order-check timestamp-path
+# Two copies in a column on the LEF, routed through the gap between them
+column-route: views
+	mkdir -p $(HANDOFF_CHECKS)
+	openroad -no_init -exit -threads 4 scripts/column_route.tcl \
+	    > $(HANDOFF_CHECKS)/column_route.log 2>&1; \
+	    status=$$?; grep '^column_route' $(HANDOFF_CHECKS)/column_route.log; exit $$status
+
+view-checks: lef-gds-compare pin-order-check timestamp-path column-route
 
 # The hand-off set, RUN naming the run it comes from
 handoff-run-name:
@@ -61,7 +68,7 @@ handoff: handoff-run-name gds views mode_sdc view-checks
 # One pin moved by one M5 track, and an M9 obstruction over the supply straps
 lef-gds-compare-selftest: $(HANDOFF_LEF) $(PD_DIR)/6_final.gds scripts/lef_gds_compare.py tests/cases/bad_lef.py
 	mkdir -p $(HANDOFF_SELFTEST)
-	python3 tests/cases/bad_lef.py $(HANDOFF_LEF) $(HANDOFF_SELFTEST)/moved_pin.lef --move 'ts_in[5]' 0.048
+	python3 tests/cases/bad_lef.py $(HANDOFF_LEF) $(HANDOFF_SELFTEST)/moved_pin.lef --move 'ts_in[5]' 0.048 0
 	! $(PYTHON_EXE) scripts/lef_gds_compare.py $(HANDOFF_SELFTEST)/moved_pin.lef $(PD_DIR)/6_final.gds \
 	    --layer-map $(HANDOFF_LAYER_MAP) > $(HANDOFF_SELFTEST)/moved_pin.log 2>&1
 	grep -F 'MISMATCH pin ts_in[5]:' $(HANDOFF_SELFTEST)/moved_pin.log
@@ -101,6 +108,15 @@ timestamp-path-selftest: $(HANDOFF_LIBS) scripts/timestamp_path.tcl
 	grep -E '^SS setup: 47 of 48 links timed' $(HANDOFF_SELFTEST)/no_arcs.log
 	grep -q '^timestamp_path: FAIL' $(HANDOFF_SELFTEST)/no_arcs.log
 	@echo "timestamp-path-selftest: a model without the arcs of one ts_in bit was caught"
+
+# reg_req moved 1 um into the outline, under the M5 obstruction
+column-route-selftest: $(HANDOFF_LEF) scripts/column_route.tcl tests/cases/bad_lef.py
+	mkdir -p $(HANDOFF_SELFTEST)
+	python3 tests/cases/bad_lef.py $(HANDOFF_LEF) $(HANDOFF_SELFTEST)/buried_pin.lef --move reg_req 0 -1.0
+	! env COLUMN_LEF=$(HANDOFF_SELFTEST)/buried_pin.lef openroad -no_init -exit -threads 4 scripts/column_route.tcl \
+	    > $(HANDOFF_SELFTEST)/buried_pin.log 2>&1
+	grep -q '^column_route: FAIL' $(HANDOFF_SELFTEST)/buried_pin.log
+	@echo "column-route-selftest: a register pin buried under the obstruction was caught"
 
 # The view set without the FF model and with an empty LEF
 handoff-selftest: $(HANDOFF_LIBS) $(HANDOFF_LEF) scripts/handoff.sh

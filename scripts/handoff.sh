@@ -30,6 +30,7 @@ files=(
     "checks/lef_gds_compare.log  $checks/lef_gds_compare.log"
     "checks/pin_order_check.log  $checks/pin_order_check.log"
     "checks/timestamp_path.log   $checks/timestamp_path.log"
+    "checks/column_route.log     $checks/column_route.log"
 )
 
 missing=0

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy of a LEF abstract with one pin moved along x, or with an obstruction over the M9 straps."""
+"""Copy of a LEF abstract with one pin moved, or with an obstruction over the M9 straps."""
 
 import argparse
 import re
@@ -10,7 +10,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("source")
     parser.add_argument("target")
-    parser.add_argument("--move", nargs=2, metavar=("PIN", "DX_UM"))
+    parser.add_argument("--move", nargs=3, metavar=("PIN", "DX_UM", "DY_UM"))
     parser.add_argument("--obstruct-m9", action="store_true")
     args = parser.parse_args()
 
@@ -19,7 +19,7 @@ def main():
 
     changed = 0
     if args.move:
-        pin, dx = args.move[0], float(args.move[1])
+        pin, dx, dy = args.move[0], float(args.move[1]), float(args.move[2])
         inside = False
         for i, line in enumerate(lines):
             words = line.split()
@@ -29,7 +29,8 @@ def main():
                 inside = False
             elif inside and words and words[0] == "RECT":
                 left, bottom, right, top = (float(value) for value in words[1:5])
-                lines[i] = re.sub(r"RECT .*;", f"RECT {left + dx:.3f} {bottom:.3f} {right + dx:.3f} {top:.3f} ;", line)
+                lines[i] = re.sub(r"RECT .*;", f"RECT {left + dx:.3f} {bottom + dy:.3f} {right + dx:.3f} {top + dy:.3f} ;",
+                                  line)
                 changed += 1
     if args.obstruct_m9:
         size = next(line.split() for line in lines if line.split()[:1] == ["SIZE"])
