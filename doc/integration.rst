@@ -6,15 +6,15 @@ a hard macro of 291.6 x 194.4 um with its own clock tree, fed by the ingress
 pipe on its west edge and read by the egress pipe on its east edge. Within a
 column the copies pass the 48-bit switch timestamp from one to the next,
 each ``ts_out`` bit running straight down into the ``ts_in`` bit of the copy
-below, and the switch's M8 and M9 supply straps run on through every copy at
-the 10.8 um pitch of the switch grid. These notes give what the engineer who
+below, and the supply straps on M8 and M9 keep the 10.8 um pitch of the
+switch grid through every copy. These notes give what the engineer who
 places the copies needs beyond the port list in ``interface.rst``.
 
 Figures name the run they come from. Runs R05 and R06 are records in
-``runs/``, and the figures marked R06 for views were made by
-``make handoff RUN=R06`` on the routed, ECO'd database of R06. The block is
-not signed off yet (see ``README.md``), and these figures will be renewed
-from the closure run.
+``runs/``, and the figures marked R06 for views were made by ``make handoff
+RUN=R06`` on the routed, ECO'd database of R06. The block is not signed off
+yet (see ``README.md``), and these figures will be renewed from the closure
+run.
 
 Hand-off views
 --------------
@@ -51,13 +51,12 @@ them, and collects them in ``build/handoff/``. Nothing in it is committed.
      - Run name, commit and whether the tree had uncommitted changes, the
        database's checksum, and the sha256 and source of every file
    * - ``checks/``
-     - Logs of the three checks below
+     - Logs of the four checks below
 
 Our SDC counts each port budget from the mean clock arrival at the
-registers, which a helper of the sign-off command finds on the routed
-block. The hand-off SDC is written by OpenSTA after that step, so each
-budget names the register clock pin it counts from and the file reads
-without the helper.
+registers, which a helper of the sign-off command finds on the routed block.
+The hand-off SDC is written by OpenSTA after that step, so each budget names
+the register clock pin it counts from and the file reads without the helper.
 
 The target fails when any file is missing or empty, and when one of its
 checks fails:
@@ -72,20 +71,24 @@ checks fails:
   port listed once, under the edge it sits on, in order along it.
 * ``scripts/timestamp_path.tcl`` times the timestamp link between two
   copies on the Liberty models (below).
+* ``scripts/column_route.tcl`` stacks two copies of the LEF with a 10.8 um
+  gap and routes the register, scan and timestamp wires of that gap in
+  OpenROAD. It fails on any unrouted net or router violation.
 
 Each has a selftest in ``make own-selftests`` that feeds it a bad input: a
 LEF with ``ts_in[5]`` moved by one M5 track, a LEF with an M9 obstruction
 over the supply pins, a pin order with two pins swapped, an SS model without
-the arcs of ``ts_in[7]``, and a view set without its FF model.
+the arcs of ``ts_in[7]``, a LEF with ``reg_req`` moved 1 um under the
+obstruction, and a view set without its FF model.
 
 Outline and pins
 ----------------
 
-Every copy must be placed R0, and the LEF gives no symmetry for that
-reason. The supply straps sit at fixed offsets within the 10.8 um pitch, and
-a mirrored copy moves them off the grid (mirrored about the y axis, VSS
-would land 9.3 um into the pitch instead of 1.5 um). The timestamp also
-runs north to south only.
+Every copy must be placed R0, and the LEF gives no symmetry for that reason.
+The supply straps sit at fixed offsets within the 10.8 um pitch, and a
+mirrored copy moves them off the grid (mirrored about the y axis, VSS would
+land 9.3 um into the pitch instead of 1.5 um). The timestamp also runs north
+to south only.
 
 .. list-table:: Pins, run R06 (LEF)
    :header-rows: 1
@@ -121,21 +124,21 @@ runs north to south only.
      - M5
      - x = 144.96 to 152.664
 
-Signal pins are 24 nm wide and 84 nm deep at the die edge. The LEF
-obstructs the implant layers and M1 to M7 over the whole outline, because
-cells, macros and signal wires fill it. M8 is obstructed only under the
-block's own straps, and M9 holds the supply pins and nothing else. The M8
-tracks between the straps are therefore open, but the block was extracted
-with nothing above M7 other than its own grid, so any switch wire there adds
-coupling that the models and the SPEF do not hold. We advise keeping switch
-signals off M8 and M9 over the block.
+Signal pins are 24 nm wide and 84 nm deep at the die edge. The LEF obstructs
+the implant layers and M1 to M7 over the whole outline, because cells,
+macros and signal wires fill it. M8 is obstructed only under the block's own
+straps, and M9 holds the supply pins and nothing else. The M8 tracks between
+the straps are therefore open, but the block was extracted with nothing
+above M7 other than its own grid, so any switch wire there adds coupling
+that the models and the SPEF do not hold. We advise keeping switch signals
+off M8 and M9 over the block.
 
 Power grid
 ~~~~~~~~~~
 
-The block's grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, and M7,
-M8 and M9 straps at 10.8 um. Every strap runs to the die edge, so that the
-grid continues into the next copy.
+The block's grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, and M7, M8
+and M9 straps at 10.8 um. The M7 to M9 straps run to the die edge, so that
+the grid continues into the next copy.
 
 .. list-table:: Supply straps at 10.8 um, run R06
    :header-rows: 1
@@ -164,8 +167,8 @@ height of the copy. Its own M9 straps must lie on the same x positions and
 cross the gaps between copies, which makes each strap continuous down the
 whole column. The database also marks the short pieces where the rails and
 the M6 to M8 straps meet the die edge as supply pins. The LEF leaves them
-out on purpose, so that no tool tries to connect there. They are in the
-GDS, and touch other metal only where something abuts the copy.
+out on purpose, so that no tool tries to connect there. They are in the GDS,
+and touch other metal only where something abuts the copy.
 
 Stacking in a column
 --------------------
@@ -188,12 +191,17 @@ The gap above a copy holds:
 
 The 118 register and scan wires run along the gap on the horizontal layers.
 A 10.8 um gap has 225 tracks on M4 (48 nm pitch) and 168 on M6 (64 nm
-pitch), so M4 alone holds them about twice over. Where the register bus
-enters the gap, from the west or the east end of the column, is the
-switch's choice. Entering from the west keeps it clear of the timestamp
-wires, which all lie east of the register pins. A column of 16 copies with a
-gap above each is then 16 x (194.4 + 10.8) = 3283.2 um tall. The lowest copy
-also needs room below for its scan pins.
+pitch), so M4 alone holds them about twice over.
+``scripts/column_route.tcl`` routed all 166 wires of such a gap between two
+copies of the R06 LEF with no router violation, on M4 and M5 alone (7,073
+and 1,187 um). That run had no switch straps in the gap and brought each bus
+in at one end, so it shows that the pins are reachable and the gap is wide
+enough, not how the switch will route it. Where the register bus enters the
+gap, from the west or the east end of the column, is the switch's choice.
+Entering from the west keeps it clear of the timestamp wires, which all lie
+east of the register pins. A column of 16 copies with a gap above each is
+then 16 x (194.4 + 10.8) = 3283.2 um tall. The lowest copy also needs room
+below for its scan pins.
 
 Timestamp path between two copies
 ---------------------------------
@@ -257,14 +265,14 @@ because each model's arcs already contain its own clock tree.
 For example at SS, the latest bit leaves the upper copy 551.7 ps after the
 clock edge at its pin. The lower copy needs it no later than 106.8 ps after
 its own next edge (the setup arc is negative because its clock tree delays
-the capturing register), so the slack is 1250 - 30 - 551.7 + 106.8 =
-775.1 ps. The models carry no OCV derate. With 5% on each copy's clock tree,
-the launch and capture trees of two copies can differ by up to 10% of the
+the capturing register), so the slack is 1250 - 30 - 551.7 + 106.8 = 775.1
+ps. The models carry no OCV derate. With 5% on each copy's clock tree, the
+launch and capture trees of two copies can differ by up to 10% of the
 insertion delay (22 ps at FF), and the models' early output arrivals run
 late by up to about 19 ps (R05, see below). Both together, about 41 ps, are
-far below the 164.9 ps of hold slack at FF. The link's resistance (about
-0.2 kohm) is left out, which costs well under 1 ps. With no gap at all the clock to
-``ts_out`` is about 5 ps shorter, for 162.4 ps of hold slack at FF
+far below the 164.9 ps of hold slack at FF. The link's resistance (about 0.2
+kohm) is left out, which costs well under 1 ps. With no gap at all the clock
+to ``ts_out`` is about 5 ps shorter, for 162.4 ps of hold slack at FF
 (``TIMESTAMP_GAP_UM=0``).
 
 Clocks
@@ -304,14 +312,14 @@ the copy's ``clk`` pin, or clock the copy's pin that much earlier.
      - 161.2 to 220.7
 
 Insertion and skew are from ``scripts/clock_report.tcl``
-(``runs/r06_tree_eco.rst``), without OCV. The mean arrival is from the log of
-``flow/scripts/mode_sdc.tcl``, midway between the early and late arrival of
-each register. Both use the final database with its SPEF. ``cfg_clk`` reaches its
-registers 56.3, 42.5 and 34.5 ps after its pin on average (SS, TT, FF, same
-log), which matters little against the 2.0 ns budgets of the register port.
-The Liberty models contain these delays in every arc, so a switch STA that
-uses them with propagated clocks needs no latency setting of its own for the
-block.
+(``runs/r06_tree_eco.rst``), without OCV. The mean arrival is from the log
+of ``flow/scripts/mode_sdc.tcl``, midway between the early and late arrival
+of each register. Both use the final database with its SPEF. ``cfg_clk``
+reaches its registers 56.3, 42.5 and 34.5 ps after its pin on average (SS,
+TT, FF, same log), which matters little against the 2.0 ns budgets of the
+register port. The Liberty models contain these delays in every arc, so a
+switch STA that uses them with propagated clocks needs no latency setting of
+its own for the block.
 
 Resets
 ------
@@ -330,22 +338,22 @@ sampled low at edge *k*, the headers of blocks sampled at *k-8* or later
 must be dropped. The beat of a block sampled at *k-9* still arrives, and the
 egress pipe samples it at edge *k+1*, so a queue that is simply cleared at
 edge *k* loses its header and is off by one from then on. Blocks presented
-while ``rst_n`` is low are ignored and must not be queued. The first block served is the one sampled at the first edge that
-samples ``rst_n`` high. Software must also write the job masks again, since
-every mask reads zero after a core reset and a zero mask forwards every
-block. The register port keeps running during a core reset, and
-``STATUS.CORE_RESET`` shows it.
+while ``rst_n`` is low are ignored and must not be queued. The first block
+served is the one sampled at the first edge that samples ``rst_n`` high.
+Software must also write the job masks again, since every mask reads zero
+after a core reset and a zero mask forwards every block. The register port
+keeps running during a core reset, and ``STATUS.CORE_RESET`` shows it.
 
-A configuration reset alone returns the register port to idle and leaves
-the core running with its table, masks and counters. An access that was in
+A configuration reset alone returns the register port to idle and leaves the
+core running with its table, masks and counters. An access that was in
 flight may or may not have taken effect, so software should repeat it after
 the reset.
 
 IR drop
 -------
 
-The static drop limit of 3% per rail, taken with 5 mW for each 256x256 and
-3 mW for each 256x128 macro, is the block's share of the chip's budget. The
+The static drop limit of 3% per rail, taken with 5 mW for each 256x256 and 3
+mW for each 256x128 macro, is the block's share of the chip's budget. The
 switch grid's own drop down to the block's M9 pins adds to it, so the rest
 of the chip budget is what the switch grid may use.
 
