@@ -35,5 +35,117 @@ set_propagated_clock [all_clocks]
 # own tree.
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name prion_agg_[string tolower $corner] -cell_name prion_agg \
-    build/views/prion_agg_$corner.lib
+set library build/views/prion_agg_$corner.lib
+write_timing_model -library_name prion_agg_[string tolower $corner] -cell_name prion_agg $library
+
+# Early clock-to-output arcs
+# write_timing_model takes every clock-to-output arc from the max analysis,
+# whose pin capacitances are the high end of the ASAP7 ranges. The min
+# analysis takes the low end, so the block's own early arrivals at the
+# outputs come sooner, by up to 26 ps at SS in R06. Each late group therefore
+# gets a rise-only and a fall-only copy, moved earlier by the spread between
+# the latest and the earliest arrival at its output. OpenSTA keeps only the
+# first of two groups that carry the same arcs, but it keeps these beside the
+# full late group, and each analysis takes the worse of parallel arcs.
+
+# write_timing_model put the derates back after writing the model without them.
+unset_timing_derate
+sta::find_requireds
+set spreads [dict create]
+foreach port [all_outputs] {
+    set name [get_full_name $port]
+    set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+    foreach edge {rise fall} {
+        set arrivals [dict create]
+        foreach side {max min} {
+            set paths [$vertex path_iterator $edge $side]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                set tag [$path tag]
+                if {[lindex [split $tag] 3] eq "unclocked"
+                    || [[[$path start_path] pin] is_top_level_port]} {
+                    continue
+                }
+                if {![regexp {^\S+ \S+ \S+ (\S+) \^ (\S+)} $tag -> clock kind]} {
+                    error "$name: tag $tag is not from a rising clock edge"
+                }
+                if {$kind eq "(clock"} {
+                    continue
+                }
+                dict lappend arrivals $clock,$side [expr {[$path arrival] * 1e12}]
+            }
+            $paths finish
+        }
+        foreach key [dict keys $arrivals *,max] {
+            set clock [lindex [split $key ,] 0]
+            if {![dict exists $arrivals $clock,min]} {
+                error "$name: $edge from $clock has no early arrival"
+            }
+            set spread [expr {[tcl::mathfunc::max {*}[dict get $arrivals $clock,max]]
+                - [tcl::mathfunc::min {*}[dict get $arrivals $clock,min]]}]
+            if {$spread < 0} {
+                error "$name: $edge from $clock arrives [format %.1f [expr {-$spread}]] ps later in the min analysis than in the max"
+            }
+
+            # The min analysis can end with a slew a few hundredths of a ps
+            # above the max one, and the early copy then keeps the late slew.
+            set slew_spread [expr {max(0.0, [get_property $port slew_max_$edge] - [get_property $port slew_min_$edge])}]
+            dict set spreads [list $name $clock $edge] [list $spread $slew_spread]
+        }
+    }
+}
+
+proc shifted {group table spread} {
+    set pattern [string map [list TABLE $table] {TABLE\((\S+)\) \{\s+index_1\(("[^"]+")\);\s+values\("([^"]+)"\);}]
+    if {![regexp $pattern $group -> template index values]} {
+        error "no $table table in:\n$group"
+    }
+    set moved [lmap value [split $values ,] {format %.5f [expr {$value - $spread}]}]
+    return [list "        $table\($template) \{" "          index_1($index);" \
+        "          values(\"[join $moved ,]\");" "        \}"]
+}
+
+# Each early pair goes at the end of its output pin.
+set source [open $library]
+set text [read $source]
+close $source
+regsub -line {^  comment\s*: "";$} $text \
+    {  comment : "Arcs through the SRAM macros rest on their typical-only Liberty and are estimates.";} text
+set written {}
+set pin ""
+set group {}
+set pairs {}
+foreach line [split $text "\n"] {
+    if {[regexp {^    pin\("([^"]+)"\) \{$} $line -> pin]} {
+        set pairs {}
+    } elseif {$line eq "      timing() \{"} {
+        set group {}
+    } elseif {$line eq "      \}" && [regexp {timing_type : rising_edge;} $group]} {
+        regexp {related_pin : "([^"]+)";} $group -> clock
+        foreach edge {rise fall} {
+            set key [list $pin $clock $edge]
+            if {![dict exists $spreads $key]} {
+                error "$pin: no early $edge arrival from $clock"
+            }
+            lassign [dict get $spreads $key] spread slew_spread
+            dict unset spreads $key
+            lappend pairs "      timing() \{" "        related_pin : \"$clock\";" \
+                "        timing_type : rising_edge;" \
+                {*}[shifted $group cell_$edge $spread] \
+                {*}[shifted $group ${edge}_transition $slew_spread] "      \}"
+        }
+        set group {}
+    } elseif {$line eq "    \}" && $pin ne ""} {
+        lappend written {*}$pairs
+        set pin ""
+    }
+    append group $line "\n"
+    lappend written $line
+}
+if {[dict size $spreads] > 0} {
+    error "early arrivals without a late group: [dict keys $spreads]"
+}
+
+set target [open $library w]
+puts -nonewline $target [join $written "\n"]
+close $target
