@@ -65,7 +65,10 @@ check-floorplan-selftest: $(OWN_PLACED) scripts/check_floorplan.tcl tests/cases/
 # ones. The clock-to-output arcs are then off by the difference between the
 # corners, about 150 ps, far beyond what the right model shows. A second run
 # gives the model an SDC without the cfg_rst_n bound, which the check must
-# refuse rather than compare that port with its bound left in.
+# refuse rather than compare that port with its bound left in. A third takes
+# the early rise-only and fall-only groups out of the SS model, so that the
+# outputs keep only their late arcs and the early arrivals come out late by
+# the spread between the analyses (22 ps at SS in R06).
 liberty-accuracy-selftest: $(LIBERTY_DB) $(LIBERTY_SPEF) $(LIBERTY_MODELS) scripts/liberty_accuracy.tcl
 	mkdir -p $(OWN_BUILD)/liberty_selftest/views
 	awk '/^ *pin\("reg_ack"\) *\{/ { skip = 1; depth = 0 } \
@@ -92,4 +95,20 @@ liberty-accuracy-selftest: $(LIBERTY_DB) $(LIBERTY_SPEF) $(LIBERTY_MODELS) scrip
 	grep -E 'holds 0 lines of: set_max_delay 3250' $(OWN_BUILD)/liberty_selftest/no_bound.log
 	grep -q '^SS model could not be timed' $(OWN_BUILD)/liberty_selftest/no_bound.log
 	grep -q '^liberty_accuracy: FAIL' $(OWN_BUILD)/liberty_selftest/no_bound.log
-	@echo "liberty-accuracy-selftest: the TT model without reg_ack and an SDC without the cfg_rst_n bound were caught"
+	mkdir -p $(OWN_BUILD)/liberty_selftest/late_only/views
+	awk '/^      timing\(\) \{$$/ { group = $$0 "\n"; inside = 1; next } \
+	     inside { group = group $$0 "\n" } \
+	     inside && /^      \}$$/ { inside = 0; \
+	         if (group ~ /rising_edge/ && (group !~ /cell_rise/ || group !~ /cell_fall/)) { dropped++ } \
+	         else { printf "%s", group } next } \
+	     !inside { print } \
+	     END { exit dropped == 0 }' \
+		$(LIBERTY_VIEWS)/prion_agg_SS.lib > $(OWN_BUILD)/liberty_selftest/late_only/views/prion_agg_SS.lib
+	cp $(LIBERTY_VIEWS)/prion_agg_SS.sdc $(OWN_BUILD)/liberty_selftest/late_only/views/prion_agg_SS.sdc
+	! env $(LIBERTY_ENV) LIBERTY_VIEWS=$(OWN_BUILD)/liberty_selftest/late_only/views \
+		LIBERTY_OUT=$(OWN_BUILD)/liberty_selftest/late_only LIBERTY_CORNERS=SS \
+		openroad -no_init -exit scripts/liberty_accuracy.tcl > $(OWN_BUILD)/liberty_selftest/late_only.log 2>&1
+	awk '$$1 == "output_min" && $$3 > 10 { print; caught = 1 } END { exit !caught }' \
+		$(OWN_BUILD)/liberty_selftest/late_only.log
+	grep -q '^liberty_accuracy: FAIL' $(OWN_BUILD)/liberty_selftest/late_only.log
+	@echo "liberty-accuracy-selftest: the TT model without reg_ack, an SDC without the cfg_rst_n bound and a model without early arcs were caught"
