@@ -583,8 +583,24 @@ SDC again on its pins, each with ``-ignore_clock_latency``: 3250 ps from
 ``cfg_rst_n`` to ``clk``, 1250 ps from ``scan_en`` to ``cfg_clk`` with no
 hold check, and 2500 ps from ``scan_en`` to ``scan_out[15]``. The models are
 written without the SDC's drivers and output loads, so the switch times its
-own. Each arc holds only the late delay, so the early arrivals at the outputs
-are later than in the block's own STA (by up to 18 ps at SS), and the
-switch's hold checks on those outputs need that spread as margin. The spread
-comes from the ASAP7 libraries' pin capacitance ranges, whose low end the
-min analysis uses.
+own.
+
+Each output has two kinds of clock-to-output arc from the same clock pin. One
+group holds the late rise and fall delays of the max analysis. A rise-only
+and a fall-only group beside it hold the early delays of the min analysis,
+which loads every pin with the low end of its ASAP7 capacitance range. At SS
+the early arrivals come up to 26 ps before the late ones (run R06). OpenSTA
+takes the later of such parallel arcs in the max analysis and the earlier in
+the min analysis, so setup at the switch sees the late arcs and hold the
+early ones. Other STA tools were not tried with these models. The input
+arcs carry one value each: the setup and hold checks as the block's own STA
+makes them, and the few paths from an input straight to an output with their
+late delay.
+
+The arcs have no input slew axis and are written with an ideal transition at
+the model's pins. Behind the ``BUFx4_ASAP7_75t_L`` driver that the SDC
+assumes, the clock-to-output arcs are therefore early by about 4 ps at SS,
+3 ps at TT and 2 ps at FF (median over the outputs, run R06), and the
+switch's setup checks on paths from the outputs need that as margin. Arcs
+through the SRAM macros rest on their typical-only Liberty, so the models,
+like every figure that involves the macros, are estimates.

@@ -44,7 +44,7 @@ parasitics.
 | Four-state reset (own script) | no unknown control output | passes | R05 |
 | Coverage | 90% lines and branches | 100% and 100% | R05 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | R05 |
-| Liberty models vs. routed STA (own script) | within 10 ps | inputs within 5.7 ps; early output arrivals off by up to 32.6 ps | R05 |
+| Liberty models vs. routed STA (own script) | within 10 ps | 7.1 / 5.3 / 5.5 ps at SS / TT / FF, estimates (R05: early outputs 32.6 ps off) | R06 |
 | Cells | about 50,000 placed (estimate) | 76,805: 11,621 flops, 518 clock tree, 5,147 hold buffers, 59,502 logic | R05 |
 
 The cell count is above the plan because of the job tags that the zero-write
@@ -109,6 +109,10 @@ Closed:
   LVS, routing, IR drop, power, equivalence and gate-level simulation pass
   there, and the crossings apart from one configuration entry that matched
   nothing.
+- Liberty models at SS, TT and FF whose outputs carry late arcs from the max
+  analysis and early arcs from the min analysis. Every port path is within
+  7.1 ps of the routed block's own STA on R06 (`runs/r06_liberty_models.rst`),
+  read by OpenSTA only, and an estimate since the SRAM Liberty is typical only.
 - Our own target scripts run in `make signoff`, each with a selftest that
   feeds it a bad input (`make own-selftests`).
 
@@ -121,10 +125,6 @@ Open, the sign-off items each listed in `signoff/pending`:
 - Clock pin slew at TT: 75.7 ps on 10 flops against 60 ps (R06). The
   reworked tree stage of R06 meets the insertion and skew limits on the
   routed block (77.3 ps of skew at SS), with 2.7 ps to spare.
-- Liberty models: write_timing_model gives each arc its late delay only, so
-  early output arrivals are later in the model than in the block (32.6 ps
-  at SS in R05; about 18 ps once the views are written without the output
-  load, which commit 6e481ef does, see R06).
 - CI takes about 40 minutes on a clean clone, most of it timing-driven
   placement (20 to 28 minutes) and the mutation check (7 minutes), against
   an aim of 20.
