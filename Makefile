@@ -5,7 +5,7 @@ CONFIG := signoff/prion_agg.toml
 # build/ is not in the repository
 $(shell mkdir -p build)
 
-.PHONY: all test unit ci-place check-floorplan early signoff clean
+.PHONY: all test function unit ci-place check-floorplan early signoff clean
 
 all: place
 
@@ -21,10 +21,12 @@ all: place
 -include tests/own.mk
 
 # Function: lock, design, bench, coverage and mutant checks of the sign-off command,
-# then the unit tests and the four-state reset check
-test:
+# then the unit tests and the four-state reset check. With make -k the unit
+# tests still run when the sign-off run fails.
+test: function unit
+
+function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
-	$(MAKE) unit
 
 unit: lane-test regs-test model-test fourstate fourstate-selftest
 
