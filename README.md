@@ -69,6 +69,14 @@ numpy, and rumur for `make model`.
 | `make signoff` | the whole flow to GDS and views, the full sign-off run and our own target scripts with their selftests (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make own-selftests` | each own target script on a bad input, which it must fail |
 
+CI runs `.ci/run` on a clean checkout. After the packages it starts two
+halves side by side, each with its own log in `build/ci/`. The function half
+is `make -k test`. The flow half is `make ci-place`, then `make
+check-floorplan` and `make early` together on the placed database. Both
+halves always run to their end, and CI fails if either fails, printing the
+last 60 lines of that half's log. Placement takes 8 threads and each
+sign-off run 4, so at most 12 threads are busy at once.
+
 Each stage reruns only when the content of its inputs changes. `build/`
 holds every result and is never committed.
 
@@ -125,9 +133,9 @@ Open, the sign-off items each listed in `signoff/pending`:
   early output arrivals are later in the model than in the block (32.6 ps
   at SS in R05; about 18 ps once the views are written without the output
   load, which commit 6e481ef does, see R06).
-- CI takes about 40 minutes on a clean clone, most of it timing-driven
-  placement (20 to 28 minutes) and the mutation check (7 minutes), against
-  an aim of 20.
+- CI takes about 24 minutes on a clean clone (1,451 s for commit 636198d,
+  with other jobs on the machine), against an aim of 20. Placement alone
+  took 1,191 s of that, and the function half (317 s) now runs beside it.
 - The hash pair covers only a quarter of the slot pairs of a job (OWN-3 in
   `doc/design_review.rst`).
 - Three mutants in the age wrap compares survive, since a bench run cannot
