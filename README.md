@@ -70,6 +70,14 @@ numpy, and rumur for `make model`.
 | `make own-selftests` | each own target script on a bad input, which it must fail |
 | `make handoff RUN=R06` | the hand-off views of the final database (GDS, LEF, pin order, Liberty, netlist, SPEF, SDC of each mode) in `build/handoff/`, checked, with a manifest |
 
+CI runs `.ci/run` on a clean checkout. After the packages it starts two
+halves side by side, each with its own log in `build/ci/`. The function half
+is `make -k test`. The flow half is `make ci-place`, then `make
+check-floorplan` and `make early` together on the placed database. Both
+halves always run to their end, and CI fails if either fails, printing the
+last 60 lines of that half's log. Placement takes 8 threads and each
+sign-off run 4, so at most 12 threads are busy at once.
+
 Each stage reruns only when the content of its inputs changes. `build/`
 holds every result and is never committed.
 
@@ -126,9 +134,9 @@ Open, the sign-off items each listed in `signoff/pending`:
 - Clock pin slew at TT: 75.7 ps on 10 flops against 60 ps (R06). The
   reworked tree stage of R06 meets the insertion and skew limits on the
   routed block (77.3 ps of skew at SS), with 2.7 ps to spare.
-- CI takes about 40 minutes on a clean clone, most of it timing-driven
-  placement (20 to 28 minutes) and the mutation check (7 minutes), against
-  an aim of 20.
+- CI takes about 24 minutes on a clean clone (1,451 s for commit 636198d,
+  with other jobs on the machine), against an aim of 20. Placement alone
+  took 1,191 s of that, and the function half (317 s) now runs beside it.
 - The hash pair covers only a quarter of the slot pairs of a job. It is
   kept, since a pair with every slot pair gave no measurable drop in
   evictions or forwards on random keys in the reference model (OWN-3 in
