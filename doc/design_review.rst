@@ -61,7 +61,7 @@ outcome on the design as it stands, with the run that gave it.
      - Separate budgets: alignment in stage 1 (about 770 ps), add,
        normalize and round in stage 2 (about 1,090 ps).
      - placed timing at SS, worst lane paths in ``runs/``
-     - setup at SS -32.6 ps on the routed block before the ECO (R05), on a lane alignment path of stage 1
+     - setup at SS -32.6 ps on the routed block before the ECO (R05), on a lane alignment path of stage 1; +1.6 ps at sign-off in R07, the worst path again from the accumulator wrapper's bypass select into a lane's alignment
    * - DR-6
      - 16-bit stamps wrap after 65,536 blocks and the younger occupant is
        evicted.
@@ -102,7 +102,7 @@ outcome on the design as it stands, with the run that gave it.
      - Macro clock pins clocked about 40 ps ahead of their drivers, delay
        cells for the rest, and 5,000 hold buffers in the cell budget.
      - hold at FF in the first full pass, cell count by kind in ``runs/``
-     - 5,147 hold buffers; hold at FF -5.1 ps on 6 paths before the ECO (two scan inputs, ingress to payload registers), none at macro inputs (R05)
+     - 5,147 hold buffers; hold at FF -5.1 ps on 6 paths before the ECO (two scan inputs, ingress to payload registers), none at macro inputs (R05); R07: 4,369 hold buffers, hold at FF +3.9 ps at sign-off
    * - PR-1
      - Job 3 (mask 0x3) is aborted and its number reused. The new peer 0
        hits the old slot with its bit set and gets a duplicate, and the

@@ -10,11 +10,12 @@ below, and the supply straps on M8 and M9 keep the 10.8 um pitch of the
 switch grid through every copy. These notes give what the engineer who
 places the copies needs beyond the port list in ``interface.rst``.
 
-Figures name the run they come from. Runs R05 and R06 are records in
-``runs/``, and the figures marked R06 for views were made by ``make handoff
-RUN=R06`` on the routed, ECO'd database of R06. The block is not signed off
-yet (see ``README.md``), and these figures will be renewed from the closure
-run.
+Figures name the run they come from, each a record in ``runs/``. The
+clock, IR drop, power and Liberty accuracy figures are from R07, the
+closure rebuild. The figures marked R06 for views (pins, straps, the
+timestamp link and the routed gap) were made by ``make handoff RUN=R06`` on
+the routed, ECO'd database of R06 and have not been made again on R07. The
+block is not signed off yet (see ``README.md``).
 
 Hand-off views
 --------------
@@ -268,8 +269,9 @@ its own next edge (the setup arc is negative because its clock tree delays
 the capturing register), so the slack is 1250 - 30 - 551.7 + 106.8 = 775.1
 ps. The models carry no OCV derate. With 5% on each copy's clock tree, the
 launch and capture trees of two copies can differ by up to 10% of the
-insertion delay (22 ps at FF), and the models' early output arrivals run
-late by up to about 19 ps (R05, see below). Both together, about 41 ps, are
+insertion delay (22 ps at FF), and the R06 models used here had their
+early output arrivals late by up to about 19 ps (the models are now written
+with early arcs, see below). Both together, about 41 ps, are
 far below the 164.9 ps of hold slack at FF. The link's resistance (about 0.2
 kohm) is left out, which costs well under 1 ps. With no gap at all the clock
 to ``ts_out`` is about 5 ps shorter, for 162.4 ps of hold slack at FF
@@ -286,7 +288,7 @@ from the mean register arrival, so to balance the pipes against a copy, the
 switch should clock its pipe registers about that mean later than it clocks
 the copy's ``clk`` pin, or clock the copy's pin that much earlier.
 
-.. list-table:: Clock arrival at the block's registers, run R06
+.. list-table:: Clock arrival at the block's registers, run R07
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -295,31 +297,26 @@ the copy's ``clk`` pin, or clock the copy's pin that much earlier.
      - TT
      - FF
    * - Insertion, latest sink
-     - 318.8
-     - 257.1
-     - 224.7
+     - 323.9
+     - 263.3
+     - 231.4
    * - Skew
-     - 77.3
-     - 60.9
-     - 55.4
+     - 78.7
+     - 65.9
+     - 60.0
    * - Mean register arrival
-     - 288.6
-     - 228.5
-     - 194.6
-   * - Liberty clock tree path, min to max (rise)
-     - 226.9 to 310.7
-     - 185.6 to 251.5
-     - 161.2 to 220.7
+     - 293.9
+     - 236.4
+     - 205.6
 
-Insertion and skew are from ``scripts/clock_report.tcl``
-(``runs/r06_tree_eco.rst``), without OCV. The mean arrival is from the log
-of ``flow/scripts/mode_sdc.tcl``, midway between the early and late arrival
-of each register. Both use the final database with its SPEF. ``cfg_clk``
-reaches its registers 56.3, 42.5 and 34.5 ps after its pin on average (SS,
-TT, FF, same log), which matters little against the 2.0 ns budgets of the
-register port. The Liberty models contain these delays in every arc, so a
-switch STA that uses them with propagated clocks needs no latency setting of
-its own for the block.
+Insertion and skew are from ``scripts/clock_report.tcl`` on the final
+database with its SPEF, without OCV (``runs/r07_closure.rst``). The mean
+arrival is the one that sign-off's port skew check measures on its own
+extraction. ``cfg_clk`` reaches its registers 56.1, 43.1 and 35.8 ps after
+its pin on average (SS, TT, FF, same check), which matters little against
+the 2.0 ns budgets of the register port. The Liberty models contain these
+delays in every arc, so a switch STA that uses them with propagated clocks
+needs no latency setting of its own for the block.
 
 Resets
 ------
@@ -357,7 +354,7 @@ mW for each 256x128 macro, is the block's share of the chip's budget. The
 switch grid's own drop down to the block's M9 pins adds to it, so the rest
 of the chip budget is what the switch grid may use.
 
-.. list-table:: Static drop, run R05 (full sign-off)
+.. list-table:: Static drop, run R07 (full sign-off)
    :header-rows: 1
    :widths: 30 35 35
 
@@ -365,15 +362,15 @@ of the chip budget is what the switch grid may use.
      - Worst drop
      - Share used of 3%
    * - VDD
-     - 4.03 mV (0.58% of 0.70 V)
-     - about one fifth
+     - 6.28 mV (0.90% of 0.70 V)
+     - under a third
    * - VSS
-     - 4.00 mV (0.57%)
-     - about one fifth
+     - 3.42 mV (0.49%)
+     - about one sixth
 
-Sign-off computed these at 81.7 mW, the bench workload's power at TT, with
+Sign-off computed these at 82.2 mW, the bench workload's power at TT, with
 an ideal supply on each of the 27 M9 straps of each net. Each copy draws
-about 117 mA, about 4.3 mA per strap, and the 32 copies about 3.7 A.
+about 117 mA, about 4.3 mA per strap, and the 32 copies about 3.8 A.
 
 What the views leave out
 ------------------------
@@ -383,15 +380,14 @@ What the views leave out
   the switch applies. ``spec.rst`` (Integration) lists the three bounds of
   the block's SDC that no Liberty arc can hold and that the switch must
   apply again on its pins.
-* Each arc carries only the late delay, so the early output arrivals in the
-  models are later than in the block's own STA. On the R05 database that
-  was 18.3 ps at SS with the views written as now, and 18.7 ps at FF before
-  the output load was taken out of them (``signoff/pending``, row
-  ``liberty_accuracy``). The switch's hold checks on the block's outputs
-  need that spread as margin. The R06 models were not compared with the
-  block's own STA for these notes.
-* The models carry no power. The block's power is 81.7 mW on the bench
-  workload at TT (R05).
+* Each output arc carries the late delay of the max analysis and, in
+  rise-only and fall-only groups, the early delay of the min analysis. On
+  the final database of R07 every port path of the models is within 6.9 ps
+  of the block's own STA at SS (``scripts/liberty_accuracy.tcl``). The arcs
+  assume an ideal edge at the clock pin, which makes the outputs about 4 ps
+  early at SS behind the switch's BUFx4.
+* The models carry no power. The block's power is 82.2 mW on the bench
+  workload at TT (R07).
 * Every figure that involves the SRAM macros is an estimate, since their
   Liberty is typical only and the block derates it by 10% at every corner.
   That includes the Liberty models, the drop and the power (whose macro part,

@@ -71,3 +71,12 @@ ps, area is standard cells plus macros.
      - 0
      - 0 (router)
      - 30,369
+   * - R07
+     - 585f356 (RTL fbf6131)
+     - GDS, full sign-off run (FAIL: slew on one net)
+     - +1.6
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0
+     - 30,415

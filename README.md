@@ -7,49 +7,50 @@ returns exactly one 608-bit beat per block after a fixed latency of 10
 cycles. It is hardened on ASAP7 as a flat macro with eight SRAM macros at
 800 MHz, and the switch places 32 copies in two columns.
 
-![Routed layout, run R05](runs/r05_route.png)
+![Routed layout, run R07](runs/r07_route.png)
 
-The design is **not signed off**. The first full pass (run R05) took it to
-GDS and ran the whole sign-off in both modes: the verdict was SIGNOFF FAIL,
-with setup 32.6 ps short at SS, hold 5.1 ps short at FF, slew misses and
-clock skew over its limit. Run R06 reworked the clock tree and added an ECO
-stage on the routed database: setup, slew and clock skew are met there, and
-sign-off's timing groups leave one hold path at FF (-6.7 ps) and clock pin
-slew at TT. Every miss is listed in `signoff/pending` with its figure.
+The design is **not signed off**. Run R07, one `make signoff` from a clean
+clone with an empty build folder (flow and RTL of commit 585f356, RTL frozen
+at fbf6131), passes 27 of sign-off's checks in both modes: setup, hold,
+clock tree, slew at TT and FF, DRC, LVS, routing, IR drop, power,
+equivalence and gate-level simulation among them. Its verdict is SIGNOFF
+FAIL on one check: after the ECO's reroute one net, `u_payload/_2864_/Y`,
+has 351.7 ps of slew at SS against 320 ps. That miss is the one row in
+`signoff/pending`.
 
 ## Targets and results
 
-Figures are from run R05 (flow files of commit 91e7333, RTL frozen at
-fbf6131), the last full sign-off run, unless the row names R06 (commit
-18c1cac, sign-off's slack, clocks and electrical groups and our own
-scripts). Timing is from `signoff` on the routed database with extracted
-parasitics.
+Figures are from R07 (`runs/r07_closure.rst`) unless the row names another
+run. Timing is from `signoff` on the routed database with its own
+extraction, SRAM figures rest on the macros' typical-only Liberty with a 10%
+derate and are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, `func`, SS | >= 0 | +0.8 ps (R05: -32.6 ps on 7 endpoints) | R06 |
-| Hold, `func` and `shift` | >= 0 at every corner | FF -6.7 ps on 1 endpoint (R05: SS +14.1, TT +7.7, FF -5.1 ps on 6) | R06 |
-| Setup, `shift` (200 MHz), SS | >= 0 | +2,591 ps | R05 |
-| Throughput (bench workload) | >= 102.4 Gb/s | 102.40 Gb/s | R05 (bench) |
-| Latency (bench workload) | <= 12 cycles | 10 | R05 (bench) |
-| Clock insertion, SS / TT / FF (own script) | <= 350 ps | 318.8 / 257.1 / 224.7 ps (R05: 326.3 / 264.3 / 232.0) | R06 |
-| Clock skew, SS / TT / FF (own script) | <= 80 ps | 77.3 / 60.9 / 55.4 ps (R05: 112.7 / 82.8 / 68.5) | R06 |
-| Clock pin slew at TT | <= 60 ps | 75.7 ps on 10 flops (R05: 69.5 ps on 7) | R06 |
-| Outline | 1.5:1, 53% starting utilization | 291.6 x 194.4 um, 53.1% with scan and taps | R04, R05 |
-| Signal layers | M1 to M7 | M2 to M7 (M1 pin access), no router violation | R05 |
-| SLVT share (own script) | <= 35% of cells | 27.3% (R05: 26.8%) | R06 |
-| Static IR drop | <= 3% per rail | 0.58% (4.0 mV) | R05 |
-| DRC, LVS | no class beyond a stock block's | no violation; LVS by tracing (no device deck) | R05 |
-| Scan (own script) | 16 chains, every flop a scan flop | 16 of 16 chains shift, 11,621 flops | R05 |
-| Four-state reset (own script) | no unknown control output | passes | R05 |
-| Coverage | 90% lines and branches | 100% and 100% | R05 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | R05 |
-| Liberty models vs. routed STA (own script) | within 10 ps | 7.1 / 5.3 / 5.5 ps at SS / TT / FF, estimates (R05: early outputs 32.6 ps off) | R06 |
-| Cells | about 50,000 placed (estimate) | 76,805: 11,621 flops, 518 clock tree, 5,147 hold buffers, 59,502 logic | R05 |
+| Setup, `func`, SS | >= 0 | +1.6 ps | R07 |
+| Hold, `func` and `shift` | >= 0 at every corner | SS +15.6, TT +9.1, FF +3.9 ps | R07 |
+| Setup, `shift` (200 MHz), SS | >= 0 | +2,542 ps | R07 |
+| Slew, SS | <= 320 ps | **351.7 ps on one net** (TT 278.8, FF 289.0 ps) | R07 |
+| Throughput (bench workload) | >= 102.4 Gb/s | 102.40 Gb/s | R07 (bench) |
+| Latency (bench workload) | <= 12 cycles | 10 | R07 (bench) |
+| Clock insertion, SS / TT / FF (own script) | <= 350 ps | 323.9 / 263.3 / 231.4 ps | R07 |
+| Clock skew, SS / TT / FF (own script) | <= 80 ps | 78.7 / 65.9 / 60.0 ps | R07 |
+| Clock pin slew at TT | <= 60 ps | 58.85 ps | R07 |
+| Outline | 1.5:1, 53% starting utilization, die at most 56,688 um2 | 291.6 x 194.4 um (56,687 um2), 53.1% with scan and taps | R07 |
+| Signal layers | M1 to M7 | M2 to M7 (M1 pin access), no router violation | R07 |
+| SLVT share (own script) | <= 35% of cells | 27.2% | R07 |
+| Static IR drop | <= 3% per rail | VDD 0.90%, VSS 0.49% | R07 |
+| Power (workload, TT) | (reported) | 82.2 mW | R07 |
+| DRC, LVS | no class beyond a stock block's | pass; LVS by tracing (no device deck) | R07 |
+| Scan (own script) | 16 chains, every flop a scan flop | 16 of 16 chains shift, 11,621 flops | R07 |
+| Four-state reset (own script) | no unknown control output | passes | R07 |
+| Coverage | 90% lines and branches | 100% and 100% | R07 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | R07 |
+| Liberty models vs. routed STA (own script) | within 10 ps | 6.9 / 5.2 / 5.5 ps at SS / TT / FF, estimates | R07 |
+| Cells | about 50,000 placed (estimate) | 76,140: 11,621 flops, 598 clock tree, 4,369 hold buffers, 59,535 logic | R07 |
 
 The cell count is above the plan because of the job tags that the zero-write
-flush needs (run R01). Every SRAM figure rests on the macros' typical-only
-Liberty with a 10% derate, so it is an estimate.
+flush needs (run R01).
 
 ## Using it
 
@@ -68,7 +69,7 @@ numpy, and rumur for `make model`.
 | `make scan-sim` | shifts a pattern through all 16 chains of the placed netlist |
 | `make signoff` | the whole flow to GDS and views, the full sign-off run and our own target scripts with their selftests (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make own-selftests` | each own target script on a bad input, which it must fail |
-| `make handoff RUN=R06` | the hand-off views of the final database (GDS, LEF, pin order, Liberty, netlist, SPEF, SDC of each mode) in `build/handoff/`, checked, with a manifest |
+| `make handoff RUN=R07` | the hand-off views of the final database (GDS, LEF, pin order, Liberty, netlist, SPEF, SDC of each mode) in `build/handoff/`, checked, with a manifest |
 
 CI runs `.ci/run` on a clean checkout. After the packages it starts two
 halves side by side, each with its own log in `build/ci/`. The function half
@@ -112,34 +113,45 @@ Closed:
   f378139, with two unreachable state-machine defaults excluded.
 - RTL freeze at commit fbf6131, the last change to `rtl/`. Since then an RTL
   change needs a reason from a report, a review finding or a failing test.
-- The first full pass (R05): clock tree, global and detailed route with no
-  router violation, fill, GDS, Liberty at SS, TT and FF, LEF and pin order,
-  and the full sign-off run in both modes with our own target scripts. DRC,
-  LVS, routing, IR drop, power, equivalence and gate-level simulation pass
-  there, and the crossings apart from one configuration entry that matched
-  nothing.
+- The closure rebuild (R07, `runs/r07_closure.rst`): one `make signoff`
+  from a clean clone, every stage at 8 threads, to GDS, views and the full
+  sign-off in both modes. Setup at SS (+1.6 ps), hold at every corner
+  (+3.9 ps at FF), the clock checks (pin slew 58.85 ps at TT, skew and
+  insertion), DRC, LVS, routing, IR drop, power, equivalence, gate-level
+  simulation, crossings, coverage and mutants pass. Its fixes: a 30 ps
+  setup margin at global route (the near-critical endpoints lost 19 ps on
+  average to detailed routing in R06), a second hold repair on input paths
+  with 20 ps more margin, and a split of the 40 clock leaves whose slew was
+  high on the global routes.
 - Liberty models at SS, TT and FF whose outputs carry late arcs from the max
-  analysis and early arcs from the min analysis. Every port path is within
-  7.1 ps of the routed block's own STA on R06 (`runs/r06_liberty_models.rst`),
-  read by OpenSTA only, and an estimate since the SRAM Liberty is typical only.
-- Our own target scripts run in `make signoff`, each with a selftest that
-  feeds it a bad input (`make own-selftests`).
+  analysis and early arcs from the min analysis, within 6.9 ps of the
+  routed block's own STA on R07 (7.1 ps on R06, where the method is
+  described in `runs/r06_liberty_models.rst`), read by OpenSTA only, and
+  estimates since the SRAM Liberty is typical only.
+- Hand-off views from `make handoff RUN=...`: GDS, LEF abstract (checked
+  against the GDS), pin order, the three Liberty models, netlist with scan,
+  SPEF, the SDC of each mode and a manifest. Integration notes in
+  `doc/integration.rst`, with figures from R06 still to be renewed from R07.
+- OWN-3: the hash pair is kept. A pair that reaches every slot pair moved
+  evictions by -2% to +4% and forwards by -8% to +17% on the reference model,
+  within the spread between seeds (`doc/design_review.rst`).
+- Our own target scripts, each with a selftest that feeds it a bad input
+  (`make own-selftests`).
 
-Open, the sign-off items each listed in `signoff/pending`:
+Open:
 
-- Hold at FF: one path, -6.7 ps on `scan_in[4]` (R06). The ECO stage on
-  the routed database (`flow/scripts/eco.tcl`) took setup at SS from
-  -32.6 ps (R05) to +0.8 ps and cleared the slew misses and unbuffered
-  ports. R06 has no full sign-off run yet.
-- Clock pin slew at TT: 75.7 ps on 10 flops against 60 ps (R06). The
-  reworked tree stage of R06 meets the insertion and skew limits on the
-  routed block (77.3 ps of skew at SS), with 2.7 ps to spare.
+- Slew at SS on one net after the ECO's reroute, 351.7 ps against 320
+  (`signoff/pending`). The ECO repairs slew before it reroutes, and nothing
+  repairs it after. The next run gives the ECO's repair a slew margin.
+- The release run (`signoff run signoff/prion_agg.toml --release`) has not
+  been made, since R07 is not signed off.
+- Setup at SS is met before the ECO (+0.1 ps on the routed database), but
+  detailed routing still takes about 30 ps from the global-route figure, on
+  long nets from the accumulator wrappers driven by x1 cells.
 - CI takes about 24 minutes on a clean clone (1,451 s for commit 636198d,
-  with other jobs on the machine), against an aim of 20. Placement alone
-  took 1,191 s of that, and the function half (317 s) now runs beside it.
-- The hash pair covers only a quarter of the slot pairs of a job. It is
-  kept, since a pair with every slot pair gave no measurable drop in
-  evictions or forwards on random keys in the reference model (OWN-3 in
-  `doc/design_review.rst`). Strided indices were not measured.
+  with other jobs on the machine), against an aim of 20. Placement takes
+  1,191 s of it, 1,001 s of which is one single-threaded rebuffering pass
+  of timing-driven global placement. Placement without `-timing_driven` took
+  5.3 minutes with +63.9 ps at SS in a trial, and is for the next rebuild.
 - Three mutants in the age wrap compares survive, since a bench run cannot
   reach 2^24 blocks in its time.
