@@ -545,4 +545,15 @@ a new input list, deleted ``5_1_grt.odb`` and started global routing again.
 It was stopped, and the own scripts were run with their recipes' commands
 on the final database: ``scripts/clock_report.tcl``, ``scripts/vt_share.tcl``,
 ``make scan-sim SCAN_DB=build/pd/6_final.odb``, ``make fourstate``,
-``make liberty-accuracy`` and ``make risk-paths``. OWN_SELFTESTS_NOTE
+``make liberty-accuracy`` and ``make risk-paths``, then ``make
+own-selftests``, which passed: each of the eleven own scripts failed on its
+bad input.
+
+.. code-block:: text
+
+   clock_report: PASS
+   vt_share: PASS                      (slvt_share_pct 27.2 limit 35)
+   SCAN PASS                           (16 passed, 0 failed)
+   FOURSTATE PASS
+   liberty_accuracy: PASS (limit 10 ps)
+   own-selftests: PASS, every bad input was caught
