@@ -148,9 +148,10 @@ Open:
 - Setup at SS is met before the ECO (+0.1 ps on the routed database), but
   detailed routing still takes about 30 ps from the global-route figure, on
   long nets from the accumulator wrappers driven by x1 cells.
-- CI takes about 24 minutes on a clean clone (1,451 s for commit 636198d,
-  with other jobs on the machine), against an aim of 20. Placement takes
-  1,191 s of it, 1,001 s of which is one single-threaded rebuffering pass
+- CI takes about 22 minutes on a clean clone (1,314 s for commit 02f4a34,
+  with an empty HOME; 1,451 s for 636198d with other jobs on the machine),
+  against an aim of 20. The flow half takes 1,308 s of it, most of that in
+  placement, where 1,001 s (636198d) is one single-threaded rebuffering pass
   of timing-driven global placement. Placement without `-timing_driven` took
   5.3 minutes with +63.9 ps at SS in a trial, and is for the next rebuild.
 - Three mutants in the age wrap compares survive, since a bench run cannot
