@@ -39,10 +39,14 @@ pdn: floorplan
 	    $(PD_DIR)/2_floorplan.odb $(PD_SETTINGS) flow/scripts/pdn.tcl -- \
 	    $(PD_OPENROAD) flow/scripts/pdn.tcl
 
+# Timing-driven global placement (1) is the flow's. CI places with 0, which
+# takes about 5 minutes against about 22 and feeds the same checks.
+PLACE_TIMING_DRIVEN ?= 1
+
 place: pdn
 	$(PD_STAGE) place $(PD_DIR)/3_place.odb \
 	    $(PD_DIR)/2_pdn.odb $(PD_SDC) $(PD_SETTINGS) flow/scripts/place.tcl -- \
-	    $(PD_OPENROAD) flow/scripts/place.tcl
+	    env PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) $(PD_OPENROAD) flow/scripts/place.tcl
 
 check_floorplan: place
 	env CHECK_DB=$(PD_DIR)/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl

@@ -23,8 +23,10 @@ mkdir -p "$stamp_dir" "$log_dir"
 stamp=$stamp_dir/$name.sha256
 log=$log_dir/$name.log
 
-# A missing input stops the stage here, since sha256sum fails on it.
-hash=$(sha256sum "${inputs[@]}" | sha256sum | cut -d ' ' -f 1)
+# The stamp covers the inputs' content and the command line, so that a
+# setting passed on the command line (PLACE_TIMING_DRIVEN) also redoes the
+# stage. A missing input stops the stage here, since sha256sum fails on it.
+hash=$( { sha256sum "${inputs[@]}"; printf '%s\n' "$@"; } | sha256sum | cut -d ' ' -f 1)
 
 if [ -f "$output" ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then
     echo "$name: inputs unchanged, keeping $output"

@@ -95,8 +95,11 @@ puts "ECO: $port_buffers output ports buffered"
 # Slew and capacitance first, then setup at SS in functional mode and hold at
 # FF with scan_en free, as in the earlier stages. Pin swaps and buffer
 # removal are left out, since both rewire nets in place and the snapshot
-# then misses them.
-repair_design
+# then misses them. Slew and capacitance are repaired 15% inside their
+# limits, since the reroute changes nets that the repair left alone: in R07
+# x1_data[7] (an INVx1 driving 83 um) grew from 18.9 to 21.3 fF of wire and
+# went over the 320 ps slew limit at SS (351.7 ps).
+repair_design -slew_margin 15 -cap_margin 15
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal -verbose
 unset_case_analysis [get_ports scan_en]
@@ -220,4 +223,6 @@ read_spef -corner slow build/pd/5_3_eco.spef
 read_spef -corner fast build/pd/5_3_eco.spef
 report_corner_slack eco
 report_worst_paths
+# Slew and capacitance on the extracted result, for the log; sign-off judges.
+report_check_types -max_slew -max_capacitance -violators -digits 1
 report_design_area

@@ -51,7 +51,11 @@ puts [format "Clock arrivals at the clk registers: %.1f to %.1f ps" \
 
 # Repair on global-route parasitics
 # Moved and new cells are routed again incrementally after each step.
-repair_design
+# Slew and capacitance are repaired 20% inside their limits: long nets from
+# weak drivers came out 10 to 25% above their global-route estimate once
+# routed (R07: 31 pins over the 320 ps slew limit at SS on the routed
+# database before its ECO, up to 392.5 ps).
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/pd/reports/5_1_grt_repair_design.rpt

@@ -69,7 +69,16 @@ set_dont_use $dont_use_cells
 buffer_ports
 
 # Global placement
-global_placement -timing_driven -density $place_density
+# Timing-driven unless PLACE_TIMING_DRIVEN is 0 (CI's setting, see flow.mk).
+set timing_driven [expr {[info exists ::env(PLACE_TIMING_DRIVEN)] ? $::env(PLACE_TIMING_DRIVEN) : 1}]
+if {$timing_driven ni {0 1}} {
+    error "PLACE_TIMING_DRIVEN is $timing_driven, not 0 or 1"
+}
+if {$timing_driven} {
+    global_placement -timing_driven -density $place_density
+} else {
+    global_placement -density $place_density
+}
 
 # Scan chains
 # Chains 0 to 14 hold the clk flops and chain 15 the cfg_clk flops. Each clk

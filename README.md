@@ -74,7 +74,10 @@ numpy, and rumur for `make model`.
 CI runs `.ci/run` on a clean checkout. After the packages it starts two
 halves side by side, each with its own log in `build/ci/`. The function half
 is `make -k test`. The flow half is `make ci-place`, then `make
-check-floorplan` and `make early` together on the placed database. Both
+check-floorplan` and `make early` together on the placed database, all with
+`PLACE_TIMING_DRIVEN=0`: CI's global placement leaves out the timing-driven
+mode, which `make place` and `make signoff` use, since the checks that follow
+judge constraints, taps, macros, supplies and scan chains and not slack. Both
 halves always run to their end, and CI fails if either fails, printing the
 last 60 lines of that half's log. Placement takes 8 threads and each
 sign-off run 4, so at most 12 threads are busy at once.
