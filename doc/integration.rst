@@ -12,10 +12,13 @@ places the copies needs beyond the port list in ``interface.rst``.
 
 Figures name the run they come from, each a record in ``runs/``. The
 clock, IR drop, power and Liberty accuracy figures are from R07, the
-closure rebuild. The figures marked R06 for views (pins, straps, the
-timestamp link and the routed gap) were made by ``make handoff RUN=R06`` on
-the routed, ECO'd database of R06 and have not been made again on R07. The
-block is not signed off yet (see ``README.md``).
+closure rebuild. The view figures (pins, straps, the timestamp link and the
+routed gap) come from the four hand-off checks run on R07's final database
+and views with the commands of their ``make`` recipes (``make handoff`` could
+not be used there, since R07's build cannot be resumed by ``make``, see
+``runs/r07_closure.rst``). Pins, straps and the routed gap are the same as
+R06's to the last digit; the timestamp link's figures are R07's own.
+The block is not signed off yet (see ``README.md``).
 
 Hand-off views
 --------------
@@ -91,7 +94,7 @@ mirrored copy moves them off the grid (mirrored about the y axis, VSS would
 land 9.3 um into the pitch instead of 1.5 um). The timestamp also runs north
 to south only.
 
-.. list-table:: Pins, run R06 (LEF)
+.. list-table:: Pins, run R07 (LEF; the same in R06)
    :header-rows: 1
    :widths: 10 44 12 34
 
@@ -141,7 +144,7 @@ The block's grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, and M7, M8
 and M9 straps at 10.8 um. The M7 to M9 straps run to the die edge, so that
 the grid continues into the next copy.
 
-.. list-table:: Supply straps at 10.8 um, run R06
+.. list-table:: Supply straps at 10.8 um, run R07 (the same in R06)
    :header-rows: 1
    :widths: 12 14 14 30 30
 
@@ -194,7 +197,7 @@ The 118 register and scan wires run along the gap on the horizontal layers.
 A 10.8 um gap has 225 tracks on M4 (48 nm pitch) and 168 on M6 (64 nm
 pitch), so M4 alone holds them about twice over.
 ``scripts/column_route.tcl`` routed all 166 wires of such a gap between two
-copies of the R06 LEF with no router violation, on M4 and M5 alone (7,073
+copies of the R07 LEF with no router violation, on M4 and M5 alone (7,073
 and 1,187 um). That run had no switch straps in the gap and brought each bus
 in at one end, so it shows that the pins are reachable and the gap is wide
 enough, not how the switch will route it. Where the register bus enters the
@@ -216,7 +219,7 @@ capacitance), and times all 48 bits on the Liberty models at each corner.
 Both copies get ``clk`` at the same instant and the clock is propagated,
 because each model's arcs already contain its own clock tree.
 
-.. list-table:: Worst bit of the timestamp link, Liberty models of run R06
+.. list-table:: Worst bit of the timestamp link, Liberty models of run R07
    :header-rows: 1
    :widths: 10 10 20 20 20 20
 
@@ -228,54 +231,53 @@ because each model's arcs already contain its own clock tree.
      - Slack (ps)
    * - SS
      - setup
-     - 551.7
-     - -106.8
+     - 551.6
+     - -55.0
      - 30
-     - +775.1
+     - +723.4
    * - SS
      - hold
-     - 493.7
-     - 154.0
+     - 480.5
+     - 110.6
      - 8
-     - +331.7
+     - +361.9
    * - TT
      - setup
-     - 427.5
-     - -117.2
+     - 432.9
+     - -87.3
      - 30
-     - +909.7
+     - +874.4
    * - TT
      - hold
-     - 378.4
-     - 144.9
+     - 369.8
+     - 112.7
      - 8
-     - +225.5
+     - +249.0
    * - FF
      - setup
-     - 362.3
-     - -116.4
+     - 367.3
+     - -95.7
      - 30
-     - +974.1
+     - +948.4
    * - FF
      - hold
-     - 315.2
-     - 142.3
+     - 310.1
+     - 121.4
      - 8
-     - +164.9
+     - +180.7
 
-For example at SS, the latest bit leaves the upper copy 551.7 ps after the
-clock edge at its pin. The lower copy needs it no later than 106.8 ps after
+For example at SS, the latest bit leaves the upper copy 551.6 ps after the
+clock edge at its pin. The lower copy needs it no later than 55.0 ps after
 its own next edge (the setup arc is negative because its clock tree delays
-the capturing register), so the slack is 1250 - 30 - 551.7 + 106.8 = 775.1
+the capturing register), so the slack is 1250 - 30 - 551.6 + 55.0 = 723.4
 ps. The models carry no OCV derate. With 5% on each copy's clock tree, the
 launch and capture trees of two copies can differ by up to 10% of the
-insertion delay (22 ps at FF), and the R06 models used here had their
-early output arrivals late by up to about 19 ps (the models are now written
-with early arcs, see below). Both together, about 41 ps, are
-far below the 164.9 ps of hold slack at FF. The link's resistance (about 0.2
-kohm) is left out, which costs well under 1 ps. With no gap at all the clock
-to ``ts_out`` is about 5 ps shorter, for 162.4 ps of hold slack at FF
-(``TIMESTAMP_GAP_UM=0``).
+insertion delay (23 ps at FF), and the R07 models used here are within
+5.5 ps of the block's own STA at FF (``scripts/liberty_accuracy.tcl``).
+Both together, about 29 ps, are far below the 180.7 ps of hold slack at FF.
+The link's resistance (about 0.2 kohm) is left out, which costs well under
+1 ps. With no gap at all the clock to ``ts_out`` is 2.5 ps shorter at FF,
+for 178.2 ps of hold slack (``TIMESTAMP_GAP_UM=0``).
 
 Clocks
 ------
@@ -394,6 +396,14 @@ What the views leave out
   54.6 mW, is the macros' stated figure).
 * The GDS has no layout for the fakeram macros, which the kit provides as
   abstracts only. A chip-level DRC or LVS sees empty cells there.
+* Hold inside the block is judged on the block alone. Its worst hold slack
+  at FF is small (see ``README.md``), and a flat analysis of the switch,
+  with the block's netlist and SPEF read beside the top's, can see it a
+  few ps worse than the block alone does: the sign-off tool's notes for
+  ASAP7 give 4 to 6 ps on another block. This was not measured here, since
+  no switch netlist exists in this project. A switch that times the copies
+  flat should read the block's internal hold paths in that run and not
+  assume the block's own figure.
 * The hand-off SDC of the functional mode leaves ``scan_en`` free, as the
   flow timed it, and bounds ``scan_en`` to ``scan_out[15]``. Sign-off holds
   ``scan_en`` low in that mode instead.

@@ -80,3 +80,12 @@ ps, area is standard cells plus macros.
      - 0
      - 0
      - 30,415
+   * - R08
+     - 028bcb5, ECO dd53833
+     - detailed route; ECO stopped (DRT-1231), then started again
+     - +3.5 (routed, before the ECO)
+     - 0
+     - -2.9 (FF, before the ECO)
+     - 0
+     - 0 (router)
+     - 30,414 (global route)

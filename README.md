@@ -15,8 +15,10 @@ at fbf6131), passes 27 of sign-off's checks in both modes: setup, hold,
 clock tree, slew at TT and FF, DRC, LVS, routing, IR drop, power,
 equivalence and gate-level simulation among them. Its verdict is SIGNOFF
 FAIL on one check: after the ECO's reroute one net, `u_payload/_2864_/Y`,
-has 351.7 ps of slew at SS against 320 ps. That miss is the one row in
-`signoff/pending`.
+has 351.7 ps of slew at SS against 320 ps. R08, the rebuild with slew
+margins for that miss, routed with no slew violation before its ECO, and
+its ECO stopped on a router error before sign-off could run (see Status).
+No run has yet given SIGNOFF PASS.
 
 ## Targets and results
 
@@ -80,7 +82,8 @@ mode, which `make place` and `make signoff` use, since the checks that follow
 judge constraints, taps, macros, supplies and scan chains and not slack. Both
 halves always run to their end, and CI fails if either fails, printing the
 last 60 lines of that half's log. Placement takes 8 threads and each
-sign-off run 4, so at most 12 threads are busy at once.
+sign-off run 4, so at most 12 threads are busy at once. A clean clone of
+commit 028bcb5 with no HOME passed in 584 s.
 
 Each stage reruns only when the content of its inputs changes. `build/`
 holds every result and is never committed.
@@ -134,7 +137,13 @@ Closed:
 - Hand-off views from `make handoff RUN=...`: GDS, LEF abstract (checked
   against the GDS), pin order, the three Liberty models, netlist with scan,
   SPEF, the SDC of each mode and a manifest. Integration notes in
-  `doc/integration.rst`, with figures from R06 still to be renewed from R07.
+  `doc/integration.rst`, with every figure from R07: the four view checks
+  (LEF against GDS, pin order, timestamp link, routed gap) were run on
+  R07's final database with their recipes' commands, since R07's build
+  cannot be resumed by `make`, and pass.
+- CI in 584 s (9 min 44 s) on a clean clone of commit 028bcb5 with no HOME:
+  function half 386 s, flow half 579 s, of which placement 282 s without
+  its timing-driven mode.
 - OWN-3: the hash pair is kept. A pair that reaches every slot pair moved
   evictions by -2% to +4% and forwards by -8% to +17% on the reference model,
   within the spread between seeds (`doc/design_review.rst`).
@@ -143,19 +152,22 @@ Closed:
 
 Open:
 
-- Slew at SS on one net after the ECO's reroute, 351.7 ps against 320
-  (`signoff/pending`). The ECO repairs slew before it reroutes, and nothing
-  repairs it after. The next run gives the ECO's repair a slew margin.
+- Slew at SS on one net after the ECO's reroute, 351.7 ps against 320 in
+  R07. R08 (commit 028bcb5, `runs/r08_rebuild.rst`) repairs slew 20% inside
+  the limit at global route and 15% inside it in the ECO: its routed
+  database had no pin over the limit before the ECO (R07: 31, up to
+  392.5 ps), and its setup at SS was +3.5 ps routed (R07: +0.1 ps). Its
+  ECO stopped 45 minutes into the reroute with DRT-1231 (a pin without an
+  access point, on a net that the repair did not touch), so R08 has no
+  sign-off verdict. Commit dd53833 lets the ECO take up the wires around
+  such a pin and route again; its run on R08's routed database is in the
+  record. The row stays in `signoff/pending` with R07's figure until a
+  clean run passes it.
 - The release run (`signoff run signoff/prion_agg.toml --release`) has not
   been made, since R07 is not signed off.
-- Setup at SS is met before the ECO (+0.1 ps on the routed database), but
-  detailed routing still takes about 30 ps from the global-route figure, on
-  long nets from the accumulator wrappers driven by x1 cells.
-- CI takes about 22 minutes on a clean clone (1,314 s for commit 02f4a34,
-  with an empty HOME; 1,451 s for 636198d with other jobs on the machine),
-  against an aim of 20. The flow half takes 1,308 s of it, most of that in
-  placement, where 1,001 s (636198d) is one single-threaded rebuffering pass
-  of timing-driven global placement. Placement without `-timing_driven` took
-  5.3 minutes with +63.9 ps at SS in a trial, and is for the next rebuild.
+- Setup at SS is met before the ECO (+0.1 ps routed in R07, +3.5 ps in
+  R08), but detailed routing still takes about 30 ps from the global-route
+  figure (R08: +32.9 to +3.5 ps), on long nets from the accumulator
+  wrappers driven by x1 cells.
 - Three mutants in the age wrap compares survive, since a bench run cannot
   reach 2^24 blocks in its time.
