@@ -90,4 +90,38 @@ Started at 22:34 UTC from R08's routed database with the ECO of commit
 dd53833, by ``make signoff SIGNOFF_ARGS=--record`` in the same clone, which
 kept every earlier stage (their stamps matched).
 
-(figures follow below when the stage ends)
+The repair part repeated the first start exactly (the same 146 cells, 7,240
+nets). The first routing attempt stopped on the same pin at the same point
+(second pass, about 50%), which shows the error is repeatable and not a
+matter of threads. The new step then worked as intended:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_slot0/buffer_data\[86\]$_DFF_P_/SE does not have access point
+   ECO: u_slot0/buffer_data\[86\]$_DFF_P_/SE has no access point, 490 wires taken up on 408 cells within 5.0 um
+   ECO: detailed routing, attempt 2
+
+   attempt 1   first pass 11,866 violations, second 1,068, stopped in the third
+   attempt 2   first pass 23,520 violations, second 3,632, third at 70% with
+               2,938 and past the point where attempt 1 stopped (00:28 UTC)
+
+The second attempt routes from the database as it was before the first, so
+it repeats the first attempt's work and more: about 45 minutes a pass pair
+on this block, and it converges more slowly than the first (2,938 against
+780 violations at the same point). The run was still in that attempt when
+the session's work was landed, so R08 has no ECO result, no final database
+and no sign-off verdict. Its build, with the routed database, is kept
+outside the repository for the next session; ``make`` rebuilds it from the
+committed files if it is lost.
+
+What the next run should change, from this record:
+
+- The retry costs a whole reroute. Taking up the wires around each flop's
+  scan-enable pin near a changed cell before the first attempt, or a
+  smaller neighbour reach with the retry kept, would each be a guess
+  without a second case of DRT-1231 to compare. The one case here is the
+  SE pin of a scan flop; which changed cell lies next to it, if any, was
+  not looked up.
+- The slew margins did what they were for on the routed database (no pin
+  over the limit before the ECO), so a clean run with this flow is the one
+  that decides the slew row.
