@@ -102,13 +102,15 @@ matter of threads. The new step then worked as intended:
    ECO: detailed routing, attempt 2
 
    attempt 1   first pass 11,866 violations, second 1,068, stopped in the third
-   attempt 2   first pass 23,520 violations, second 3,632, third at 70% with
-               2,938 and past the point where attempt 1 stopped (00:28 UTC)
+   attempt 2   first pass 23,520 violations, second 3,632, then past the
+               point where attempt 1 stopped; 867 after the fourth pass and
+               793 after the fifth (00:38 UTC), falling slowly
 
 The second attempt routes from the database as it was before the first, so
-it repeats the first attempt's work and more: about 45 minutes a pass pair
-on this block, and it converges more slowly than the first (2,938 against
-780 violations at the same point). The run was still in that attempt when
+it repeats the first attempt's work and more, and it converges more slowly
+than the first did up to its stop (2,938 against 780 violations at 70% of
+the third pass), and far more slowly than R07's ECO (7 violations after its
+fourth pass). The run was still in that attempt when
 the session's work was landed, so R08 has no ECO result, no final database
 and no sign-off verdict. Its build, with the routed database, is kept
 outside the repository for the next session; ``make`` rebuilds it from the

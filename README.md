@@ -162,8 +162,8 @@ Open:
   sign-off verdict. Commit dd53833 lets the ECO take up the wires around
   such a pin and route again: on R08's routed database it found the pin,
   took up 490 wires and routed past the point of the first stop, and was
-  still routing (its third pass, 2,938 violations) when the work was
-  landed. The row stays in `signoff/pending` with R07's figure until a
+  still routing when the work was landed, converging slowly (793
+  violations after its fifth pass). The row stays in `signoff/pending` with R07's figure until a
   clean run passes it.
 - The release run (`signoff run signoff/prion_agg.toml --release`) has not
   been made, since R07 is not signed off.
