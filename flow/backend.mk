@@ -24,8 +24,8 @@ route: grt
 # The last timing misses are repaired on the routed database.
 eco: route
 	$(PD_STAGE) eco $(PD_DIR)/5_3_eco.odb \
-	    $(PD_DIR)/5_2_route.odb $(PD_SDC) $(PD_SETTINGS) $(PD_CORNERS) flow/scripts/extract.tcl flow/scripts/eco.tcl -- \
-	    $(PD_OPENROAD) flow/scripts/eco.tcl
+	    $(PD_DIR)/5_2_route.odb $(PD_SDC) $(PD_SETTINGS) $(PD_CORNERS) flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/eco.sh -- \
+	    flow/scripts/eco.sh $(PD_OPENROAD) flow/scripts/eco.tcl
 
 final: eco
 	$(PD_STAGE) final $(PD_DIR)/6_final.odb \

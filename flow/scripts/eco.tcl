@@ -196,88 +196,72 @@ if {[dict size $touched_nets] == 0} {
     puts "ECO: no change"
 }
 
-# Route the touched nets
-global_route -end_incremental -congestion_report_file build/pd/reports/5_3_eco_congestion.rpt
-# The router can stop with DRT-1231 (a pin without an access point) on a
-# net that the repair did not touch: R08 stopped so in its second pass on
-# u_slot0/buffer_data[86]$_DFF_P_/SE, 45 minutes in. The error names the pin
-# only in the log, so the stage's log is read back. The wires of every net
-# on that pin's cell and on the cells within 5 um of it are then taken up as
-# well, and the router runs again, at most twice more. Any other error, or a
-# pin that cannot be found, stops the stage.
-set eco_log build/pd/logs/eco.log
-if {[info exists ::env(ECO_LOG)]} {
-    set eco_log $::env(ECO_LOG)
-}
-proc pins_without_access {log} {
-    if {![file exists $log]} {
-        error "ECO: the stage log $log is not there, so the pin that stopped the router is unknown"
+# Pins without access
+# The router can stop with DRT-1231 (a pin without an access point) on a net
+# that the repair did not touch. R08 stopped so twice at the same point of
+# its second pass, 45 minutes in, on u_slot0/buffer_data[86]$_DFF_P_/SE.
+# A detailed_route run again in the same session reads the whole design as
+# new and routed every net again (R08: 23,520 violations in the first pass
+# against 11,866), so the stage is restarted instead (flow/scripts/eco.sh):
+# the pins that stopped an earlier attempt come in the file ECO_PINS, and
+# the wires of the nets on them are taken up here, before routing. The pins
+# that stopped R08 are taken up from the start, since the stages before the
+# ECO repeat R08 exactly.
+set r08_pins {u_slot0/buffer_data\[86\]$_DFF_P_/SE}
+set pins_without_access {}
+if {[info exists ::env(ECO_PINS)] && [file exists $::env(ECO_PINS)]} {
+    set f [open $::env(ECO_PINS) r]
+    foreach line [split [read $f] \n] {
+        if {[string trim $line] ne ""} {
+            lappend pins_without_access [string trim $line]
+        }
     }
-    set f [open $log r]
-    set text [read $f]
     close $f
-    set pins {}
-    foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
-        lappend pins $pin
-    }
-    return [lsort -unique $pins]
 }
-proc take_up_around {block pin reach_um} {
-    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+proc pin_net {block pin} {
+    set slash [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$slash - 1}]]
+    set term [string range $pin [expr {$slash + 1}] end]
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
         set inst [$block findInst [string map {\\ {}} $inst_name]]
     }
     if {$inst eq "NULL"} {
-        error "ECO: no cell $inst_name for the pin $pin that stopped the router"
+        return ""
     }
-    set dbu [$block getDbUnitsPerMicron]
-    set reach [expr {round($reach_um * $dbu)}]
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $reach}]
-    set y0 [expr {[$box yMin] - $reach}]
-    set x1 [expr {[$box xMax] + $reach}]
-    set y1 [expr {[$box yMax] + $reach}]
-    set taken 0
-    set cells 0
-    foreach other [$block getInsts] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 ||
-            [$other_box yMax] < $y0 || [$other_box yMin] > $y1 ||
-            [[$other getMaster] isBlock]} {
-            continue
-        }
-        incr cells
-        foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr taken
-            }
-        }
+    set iterm [$inst findITerm $term]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "ECO: the pin $pin that stopped the router has no net"
     }
-    puts "ECO: $pin has no access point, $taken wires taken up on $cells cells within $reach_um um"
+    return [$iterm getNet]
+}
+# A pin of R08's list whose cell is not in this netlist is passed over; a pin
+# that an attempt of this run named must be there.
+foreach pin $r08_pins {
+    if {[pin_net $block $pin] eq ""} {
+        puts "ECO: $pin (R08) is not in this netlist, passed over"
+    } elseif {$pin ni $pins_without_access} {
+        lappend pins_without_access $pin
+    }
+}
+foreach pin [lsort -unique $pins_without_access] {
+    set net [pin_net $block $pin]
+    if {$net eq ""} {
+        error "ECO: no cell for the pin $pin that stopped the router"
+    }
+    set wired [expr {[$net getWire] ne "NULL"}]
+    if {$wired} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    dict set touched_nets [$net getName] $net
+    puts "ECO: $pin stopped the router before, net [$net getName] taken up (wired: $wired)"
 }
 
-set attempt 1
-while {[catch {detailed_route \
-                   -output_drc build/pd/reports/5_3_eco_drc.rpt \
-                   -verbose 1} route_error]} {
-    if {$route_error ne "DRT-1231" || $attempt >= 3} {
-        error "ECO: detailed routing stopped on attempt $attempt: $route_error"
-    }
-    set pins [pins_without_access $eco_log]
-    if {[llength $pins] == 0} {
-        error "ECO: the router stopped with DRT-1231 and the log names no pin"
-    }
-    global_route -start_incremental
-    foreach pin $pins {
-        take_up_around $block $pin 5.0
-    }
-    global_route -end_incremental -congestion_report_file build/pd/reports/5_3_eco_congestion_$attempt.rpt
-    incr attempt
-    puts "ECO: detailed routing, attempt $attempt"
-}
+# Route the touched nets
+global_route -end_incremental -congestion_report_file build/pd/reports/5_3_eco_congestion.rpt
+detailed_route \
+    -output_drc build/pd/reports/5_3_eco_drc.rpt \
+    -verbose 1
 set violations [drt::detailed_route_num_drvs]
 check_antennas -report_file build/pd/reports/5_3_eco_antennas.rpt
 
