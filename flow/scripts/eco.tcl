@@ -207,7 +207,7 @@ if {[dict size $touched_nets] == 0} {
 # the wires of the nets on them are taken up here, before routing. The pins
 # that stopped R08 are taken up from the start, since the stages before the
 # ECO repeat R08 exactly.
-set r08_pins {u_slot0/buffer_data\[86\]$_DFF_P_/SE}
+set r08_pins [list {u_slot0/buffer_data\[86\]$_DFF_P_/SE}]
 set pins_without_access {}
 if {[info exists ::env(ECO_PINS)] && [file exists $::env(ECO_PINS)]} {
     set f [open $::env(ECO_PINS) r]
@@ -222,9 +222,15 @@ proc pin_net {block pin} {
     set slash [string last / $pin]
     set inst_name [string range $pin 0 [expr {$slash - 1}]]
     set term [string range $pin [expr {$slash + 1}] end]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $inst_name]]
+    # The database keeps the escapes of the netlist (buffer_data\[86\]); a
+    # name read as a Tcl list has lost them.
+    set inst "NULL"
+    foreach name [list $inst_name [string map {\\ {}} $inst_name] \
+                      [string map {[ \\[ ] \\]} [string map {\\ {}} $inst_name]]] {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            break
+        }
     }
     if {$inst eq "NULL"} {
         return ""
