@@ -196,6 +196,34 @@ if {[dict size $touched_nets] == 0} {
     puts "ECO: no change"
 }
 
+# Scan-enable nets
+# Both stops of the router so far were on the SE pin of a scan flop whose
+# net the repair did not touch: R08 on u_slot0/buffer_data[86]$_DFF_P_/SE,
+# and R09, with that pin's net taken up, on u_ingress/in_data[18]$_DFF_P_/SE
+# in the same pass. SE pins are 4% of the block's pins. The wires of every
+# net on an SE pin are therefore taken up before routing. These nets are
+# constant in both modes (scan_en under case analysis), so rerouting them
+# moves no timing path; sign-off still judges their slew and capacitance.
+set se_nets 0
+set se_taken 0
+foreach inst [$block getInsts] {
+    set iterm [$inst findITerm SE]
+    if {$iterm eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [dict exists $touched_nets [$net getName]]} {
+        continue
+    }
+    dict set touched_nets [$net getName] $net
+    incr se_nets
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr se_taken
+    }
+}
+puts "ECO: $se_nets more scan-enable nets taken up, $se_taken of them wired"
+
 # Pins without access
 # The router can stop with DRT-1231 (a pin without an access point) on a net
 # that the repair did not touch. R08 stopped so twice at the same point of
