@@ -1,6 +1,7 @@
 # Timing ECO of prion_agg on the routed database
 
 source flow/scripts/corners.tcl
+source flow/scripts/port_buffers.tcl
 
 read_db build/pd/5_2_route.odb
 read_slow_fast
@@ -60,36 +61,25 @@ foreach net [signal_nets $block] {
 global_route -start_incremental
 
 # Output port buffers
-# The scan_out gates are added at stitching, after the port buffers, so
-# they drive their ports directly. Each output port whose driver is not a
-# buffer gets one beside the port.
-set port_buffer BUFx4_ASAP7_75t_L
-set dbu [$block getDbUnitsPerMicron]
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set net [$bterm getNet]
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        }
-    }
-    if {$driver eq "" || [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        continue
-    }
-    set box [$bterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    set suffix [string map {[ _ ] {}} [$bterm getName]]
-    insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
-        -location [list $x [expr {$y + 1.0}]] \
-        -buffer_name port_buffer_$suffix -net_name port_net_$suffix
-    incr port_buffers
-}
-puts "ECO: $port_buffers output ports buffered"
+# Global route buffers the output ports (flow/scripts/port_buffers.tcl);
+# a port left without one is buffered here.
+set port_buffers [buffer_output_ports $block ECO]
+
+# Need for a repair
+# Each reroute of the routed block risks DRT-1231 and changes nets that the
+# repair left alone, so the ECO repairs only when the routed database misses
+# a limit: setup at SS in func, hold at SS or FF, slew or capacitance. It
+# then repairs with the margins below; otherwise it changes nothing.
+set_case_analysis 0 [get_ports scan_en]
+set setup_worst [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
+unset_case_analysis [get_ports scan_en]
+set hold_worst [expr {min([sta::worst_slack_scene [sta::find_scene slow] min],
+                          [sta::worst_slack_scene [sta::find_scene fast] min]) * 1e12}]
+set slew_violations [sta::max_slew_violation_count]
+set cap_violations [sta::max_capacitance_violation_count]
+set repair [expr {$setup_worst < 0 || $hold_worst < 0 || $slew_violations > 0 || $cap_violations > 0}]
+puts [format "ECO: routed setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations, repair %s" \
+    $setup_worst $hold_worst $slew_violations $cap_violations [expr {$repair ? "needed" : "not needed"}]]
 
 # Repair
 # Slew and capacitance first, then setup at SS in functional mode and hold at
@@ -99,13 +89,17 @@ puts "ECO: $port_buffers output ports buffered"
 # limits, since the reroute changes nets that the repair left alone: in R07
 # x1_data[7] (an INVx1 driving 83 um) grew from 18.9 to 21.3 fF of wire and
 # went over the 320 ps slew limit at SS (351.7 ps).
-repair_design -slew_margin 15 -cap_margin 15
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal -verbose
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5 -skip_pin_swap -skip_buffer_removal -verbose
-repair_input_hold -hold_margin 5 -skip_pin_swap -skip_buffer_removal
-detailed_placement
+if {$repair} {
+    repair_design -slew_margin 15 -cap_margin 15
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal -verbose
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin 5 -skip_pin_swap -skip_buffer_removal -verbose
+    repair_input_hold -hold_margin 5 -skip_pin_swap -skip_buffer_removal
+}
+if {$repair || $port_buffers > 0} {
+    detailed_placement
+}
 check_placement -verbose
 global_connect
 
@@ -141,6 +135,7 @@ foreach net [signal_nets $block] {
 # had, and the router then stops (DRT-1231) on a net that the repair did not
 # touch. The nets of every cell within 2 um of a touched one are taken up
 # too. Cells are looked up in 10 um bins.
+set dbu [$block getDbUnitsPerMicron]
 set bin [expr {10 * $dbu}]
 set reach [expr {2 * $dbu}]
 set bins [dict create]
@@ -196,6 +191,8 @@ if {[dict size $touched_nets] == 0} {
     puts "ECO: no change"
 }
 
+set changes [dict size $touched_nets]
+
 # Scan-enable nets
 # Both stops of the router so far were on the SE pin of a scan flop whose
 # net the repair did not touch: R08 on u_slot0/buffer_data[86]$_DFF_P_/SE,
@@ -206,7 +203,11 @@ if {[dict size $touched_nets] == 0} {
 # moves no timing path; sign-off still judges their slew and capacitance.
 set se_nets 0
 set se_taken 0
-foreach inst [$block getInsts] {
+set se_candidates {}
+if {$changes > 0} {
+    set se_candidates [$block getInsts]
+}
+foreach inst $se_candidates {
     set iterm [$inst findITerm SE]
     if {$iterm eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} {
         continue
@@ -271,6 +272,9 @@ proc pin_net {block pin} {
 }
 # A pin of R08's list whose cell is not in this netlist is passed over; a pin
 # that an attempt of this run named must be there.
+if {$changes == 0} {
+    set r08_pins {}
+}
 foreach pin $r08_pins {
     if {[pin_net $block $pin] eq ""} {
         puts "ECO: $pin (R08) is not in this netlist, passed over"
@@ -293,10 +297,15 @@ foreach pin [lsort -unique $pins_without_access] {
 
 # Route the touched nets
 global_route -end_incremental -congestion_report_file build/pd/reports/5_3_eco_congestion.rpt
-detailed_route \
-    -output_drc build/pd/reports/5_3_eco_drc.rpt \
-    -verbose 1
-set violations [drt::detailed_route_num_drvs]
+if {$changes > 0} {
+    detailed_route \
+        -output_drc build/pd/reports/5_3_eco_drc.rpt \
+        -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+} else {
+    puts "ECO: no change, the routed database is kept as it is"
+    set violations 0
+}
 check_antennas -report_file build/pd/reports/5_3_eco_antennas.rpt
 
 write_db build/pd/5_3_eco.odb

@@ -1,6 +1,7 @@
 # Global routing of prion_agg, with timing repair on its parasitics
 
 source flow/scripts/corners.tcl
+source flow/scripts/port_buffers.tcl
 
 # Clock leaves
 exec env SDC_FILE=$::env(SDC_FILE) openroad -no_init -exit -threads [ord::thread_count] \
@@ -49,6 +50,20 @@ set arrivals [lmap pin [all_registers -clock clk -clock_pins] {get_property $pin
 puts [format "Clock arrivals at the clk registers: %.1f to %.1f ps" \
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 
+# Output port buffers
+# Placed here rather than in the ECO, so that detailed routing routes them
+# with the block: R08 and R09 added 16 in the ECO, whose reroute then took
+# up 7,240 nets and stopped with DRT-1231 on nets it had not touched.
+# The legalizer is set up first by a detailed_placement that moves nothing
+# (the placement is legal): without it insert_buffer stopped with signal 8
+# in dpl::Opendp::pointOffMacro in this session.
+detailed_placement
+global_route -start_incremental
+buffer_output_ports [ord::get_db_block] grt
+detailed_placement
+global_route -end_incremental -congestion_report_file build/pd/reports/5_1_grt_port_buffers.rpt
+estimate_parasitics -global_routing
+
 # Repair on global-route parasitics
 # Moved and new cells are routed again incrementally after each step.
 # Slew and capacitance are repaired 20% inside their limits: long nets from
@@ -69,8 +84,11 @@ estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 30 -verbose
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10 -verbose
-repair_input_hold -hold_margin 10
+# Hold is repaired with a 20 ps margin. Detailed routing took 11.4 ps of
+# hold at FF in R08 and R09 (+8.5 ps on global routes after a 10 ps repair,
+# -2.9 ps routed), which the ECO then repaired with 42 buffers and a reroute.
+repair_timing -hold -hold_margin 20 -verbose
+repair_input_hold -hold_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/pd/reports/5_1_grt_repair_timing.rpt
