@@ -89,3 +89,12 @@ ps, area is standard cells plus macros.
      - 0
      - 0 (router)
      - 30,414 (global route)
+   * - R09
+     - a62ee22 (started at ddb3028)
+     - detailed route; ECO stopped three times with DRT-1231, fourth attempt stopped at the landing
+     - +3.5 (routed, before the ECO)
+     - 0
+     - -2.9 (FF, before the ECO)
+     - 0
+     - 0 (router)
+     - 30,414 (global route)

@@ -15,10 +15,10 @@ at fbf6131), passes 27 of sign-off's checks in both modes: setup, hold,
 clock tree, slew at TT and FF, DRC, LVS, routing, IR drop, power,
 equivalence and gate-level simulation among them. Its verdict is SIGNOFF
 FAIL on one check: after the ECO's reroute one net, `u_payload/_2864_/Y`,
-has 351.7 ps of slew at SS against 320 ps. R08, the rebuild with slew
-margins for that miss, routed with no slew violation before its ECO, and
-its ECO stopped on a router error before sign-off could run (see Status).
-No run has yet given SIGNOFF PASS.
+has 351.7 ps of slew at SS against 320 ps. R08 and R09, the rebuilds with slew
+margins for that miss, routed with no slew violation before their ECO, and
+each ECO stopped on a router error (DRT-1231) before sign-off could run
+(see Status). No run has yet given SIGNOFF PASS.
 
 ## Targets and results
 
@@ -152,23 +152,32 @@ Closed:
 
 Open:
 
-- Slew at SS on one net after the ECO's reroute, 351.7 ps against 320 in
-  R07. R08 (commit 028bcb5, `runs/r08_rebuild.rst`) repairs slew 20% inside
-  the limit at global route and 15% inside it in the ECO: its routed
-  database had no pin over the limit before the ECO (R07: 31, up to
-  392.5 ps), and its setup at SS was +3.5 ps routed (R07: +0.1 ps). Its
-  ECO stopped 45 minutes into the reroute with DRT-1231 (a pin without an
-  access point, on a net that the repair did not touch), so R08 has no
-  sign-off verdict. Commit dd53833 lets the ECO take up the wires around
-  such a pin and route again: on R08's routed database it found the pin,
-  took up 490 wires and routed past the point of the first stop, and was
-  still routing when the work was landed, converging slowly (793
-  violations after its fifth pass). The row stays in `signoff/pending` with R07's figure until a
-  clean run passes it.
-- The release run (`signoff run signoff/prion_agg.toml --release`) has not
-  been made, since R07 is not signed off.
+- SIGNOFF PASS. The last verdict is R07's, SIGNOFF FAIL on the slew of one
+  net at SS after the ECO's reroute (351.7 ps against 320), and that row
+  stays in `signoff/pending` with R07's figure. R08 and R09 (commits 028bcb5
+  and a62ee22, `runs/r08_rebuild.rst`, `runs/r09_clean_run.rst`) repair
+  slew 20% inside the limit at global route: both routed with no pin over
+  the limit before the ECO (R07: 31, up to 392.5 ps) and with setup at SS
+  met (+3.5 ps). Their ECO, which adds 16 output port buffers and about 40
+  hold buffers for -2.9 ps of hold at FF, reroutes 7,000 to 7,500 nets,
+  and its router stopped four times with DRT-1231 (a pin without an
+  access point, on nets that the repair did not touch), each time in its
+  third pass, 45 to 50 minutes in: twice on scan-enable pins, once on a
+  data pin and once on a scan-in pin, all of SDFHx1 flops. Restarting with
+  those nets taken up passed each pin and stopped on the next, so R09 has
+  no verdict. The landed flow moves the port buffers to global route,
+  repairs hold there with a 20 ps margin in place of 10, and lets the ECO
+  keep the routed database without a reroute when it misses no limit. It
+  has not been run through detailed routing: on R09's tree database its
+  hold repair had inserted 2,093 buffers for the 20 ps margin, with one
+  endpoint stuck at +4.4 ps, when the work was landed, and on R09's routed
+  database the ECO's decision counts 26 slew violations over both corners
+  where SS has none, so it would still reroute (`runs/r09_clean_run.rst`).
+- The release run (`signoff run signoff/prion_agg.toml --release`) and
+  `make handoff` on a signed-off database have not been made, since no run
+  is signed off.
 - Setup at SS is met before the ECO (+0.1 ps routed in R07, +3.5 ps in
-  R08), but detailed routing still takes about 30 ps from the global-route
+  R08 and R09), but detailed routing still takes about 30 ps from the global-route
   figure (R08: +32.9 to +3.5 ps), on long nets from the accumulator
   wrappers driven by x1 cells.
 - Three mutants in the age wrap compares survive, since a bench run cannot
