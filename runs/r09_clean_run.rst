@@ -146,7 +146,7 @@ None of this has been run through detailed routing. What was run, outside
   moves nothing ahead of it, the 16 port buffers went in (also tried alone
   on R09's ``5_0_leaves.odb``). The hold repair with the 20 ps margin then
   found 7,178 endpoints under the margin at FF (396 under 10 ps in R09's
-  stage) and had inserted 2,965 buffers after 2,950 iterations, +0.7% of
+  stage) and had inserted 4,215 buffers after 4,390 iterations, +1.0% of
   area, its worst endpoint stuck at +4.4 ps
   (``u_lookup/flush_late_job[1]$_DFF_P_/SI``), when the work was landed;
   so the stage's time, its area and its setup figure with this margin are

@@ -169,9 +169,9 @@ Open:
   repairs hold there with a 20 ps margin in place of 10, and lets the ECO
   keep the routed database without a reroute when it misses no limit. It
   has not been run through detailed routing: on R09's tree database its
-  hold repair had inserted 2,965 buffers for the 20 ps margin, with one
-  endpoint stuck at +4.4 ps, and was still repairing when the work was
-  landed, and on R09's routed
+  hold repair had inserted 4,215 buffers (+1.0% area) for the 20 ps
+  margin, with one endpoint stuck at +4.4 ps, and was still repairing when
+  it was stopped for the landing, and on R09's routed
   database the ECO's decision counts 26 slew violations over both corners
   where SS has none, so it would still reroute (`runs/r09_clean_run.rst`).
 - The release run (`signoff run signoff/prion_agg.toml --release`) and
