@@ -186,7 +186,25 @@ gone, and so are R10's 2,023 pins, which the ECO repaired. DRC, LVS,
 placement, IR drop, power, equivalence, gate-level simulation, crossings,
 coverage and mutants pass on this database. The own target scripts that
 ``make signoff`` runs after the sign-off command were still running when
-the work was landed, and have no result in this record.
+the work was landed. They were run again in the next session in the same
+clone, each with its ``make`` target (every stage stamp matched, so nothing
+was rebuilt), and all pass on R10's final database:
+
+.. code-block:: text
+
+   clock_report: PASS   insertion 324.0 / 263.9 / 231.9 ps, skew 78.4 / 66.2 / 60.2 ps at SS / TT / FF
+   vt_share: PASS       slvt_share_pct 26.6 limit 35
+   scan-sim: SCAN PASS  11621 of 11621 scan flops on 16 chains, 16 of 16 chains shift
+   fourstate: FOURSTATE PASS
+   liberty_accuracy: PASS (limit 10 ps)   worst 6.7 / 5.0 / 5.6 ps at SS / TT / FF
+   own-selftests: PASS, every bad input was caught
+
+``make handoff RUN=R10`` was then run in the same clone as a trial of the
+target (R10 is not signed off, so its views are not a release): the four
+view checks pass (LEF against GDS, pin order with 1,146 pins, timestamp
+link, column route with a 10.8 um gap, 166 nets, no router violation) and
+the manifest lists 16 files. The manifest notes uncommitted changes, since
+``--record`` had rewritten ``runs/signoff.csv`` in the clone.
 
 What follows from this run
 --------------------------
