@@ -107,3 +107,12 @@ ps, area is standard cells plus macros.
      - 0
      - 0
      - 30,611
+   * - R11
+     - 89a4d95 (pending list of c0178e0 at sign-off)
+     - GDS, full sign-off run (FAIL: clock pin slew at TT, 61.5 ps on 7 pins); ECO passed on its first attempt
+     - +22.3 (+23.1 routed, before the ECO)
+     - 0
+     - +2.8 (FF)
+     - 0
+     - 0
+     - 30,614

@@ -7,51 +7,49 @@ returns exactly one 608-bit beat per block after a fixed latency of 10
 cycles. It is hardened on ASAP7 as a flat macro with eight SRAM macros at
 800 MHz, and the switch places 32 copies in two columns.
 
-![Routed layout, run R07](runs/r07_route.png)
+![Routed layout, run R11](runs/r11_final.png)
 
-The design is **not signed off**. Run R07, one `make signoff` from a clean
-clone with an empty build folder (flow and RTL of commit 585f356, RTL frozen
-at fbf6131), passes 27 of sign-off's checks in both modes: setup, hold,
-clock tree, slew at TT and FF, DRC, LVS, routing, IR drop, power,
-equivalence and gate-level simulation among them. Its verdict is SIGNOFF
-FAIL on one check: after the ECO's reroute one net, `u_payload/_2864_/Y`,
-has 351.7 ps of slew at SS against 320 ps. R08 and R09, the rebuilds
-since, routed with no router violation, and their ECO stopped on a router
-error (DRT-1231) before sign-off could run; R10's ECO passed on its second
-attempt, and its sign-off (commit 8ed4507) is SIGNOFF FAIL on setup alone,
--3.4 ps at SS on 4 endpoints, with 27 checks passing, slew among them
-(`runs/r10_clean_run.rst`). No run has yet given SIGNOFF PASS.
+The design is **not signed off**. Run R11, one `make signoff` from a clean
+clone of commit 89a4d95 with an empty build folder (8 threads throughout,
+RTL frozen at fbf6131; the clone took c0178e0, which changes only the
+pending list and a record, before the sign-off command started), passes 27
+of sign-off's checks in both modes and fails one: clock pin slew at TT,
+61.5 ps against 60 ps on 7 of 11,621 clock pins, all on one clock leaf
+(`clknet_leaf_3_u_acc_b1/buffer_clk`). Setup (+22.3 ps at SS), hold
+(+2.8 ps at FF), slew and capacitance at every corner, DRC, LVS, routing,
+IR drop, power, equivalence and gate-level simulation pass on it
+(`runs/r11_clean_run.rst`). No run has yet given SIGNOFF PASS.
 
 ## Targets and results
 
-Figures are from R07 (`runs/r07_closure.rst`) unless the row names another
-run. Timing is from `signoff` on the routed database with its own
-extraction, SRAM figures rest on the macros' typical-only Liberty with a 10%
-derate and are estimates.
+Figures are from R11 (`runs/r11_clean_run.rst`, commit 89a4d95) unless
+the row names another run. Timing is from `signoff` on the routed database
+with its own extraction; SRAM figures rest on the macros' typical-only
+Liberty with a 10% derate and are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, `func`, SS | >= 0 | +1.6 ps | R07 |
-| Hold, `func` and `shift` | >= 0 at every corner | SS +15.6, TT +9.1, FF +3.9 ps | R07 |
-| Setup, `shift` (200 MHz), SS | >= 0 | +2,542 ps | R07 |
-| Slew, SS | <= 320 ps | **351.7 ps on one net** (TT 278.8, FF 289.0 ps) | R07 |
-| Throughput (bench workload) | >= 102.4 Gb/s | 102.40 Gb/s | R07 (bench) |
-| Latency (bench workload) | <= 12 cycles | 10 | R07 (bench) |
-| Clock insertion, SS / TT / FF (own script) | <= 350 ps | 323.9 / 263.3 / 231.4 ps | R07 |
-| Clock skew, SS / TT / FF (own script) | <= 80 ps | 78.7 / 65.9 / 60.0 ps | R07 |
-| Clock pin slew at TT | <= 60 ps | 58.85 ps | R07 |
-| Outline | 1.5:1, 53% starting utilization, die at most 56,688 um2 | 291.6 x 194.4 um (56,687 um2), 53.1% with scan and taps | R07 |
-| Signal layers | M1 to M7 | M2 to M7 (M1 pin access), no router violation | R07 |
-| SLVT share (own script) | <= 35% of cells | 27.2% | R07 |
-| Static IR drop | <= 3% per rail | VDD 0.90%, VSS 0.49% | R07 |
-| Power (workload, TT) | (reported) | 82.2 mW | R07 |
-| DRC, LVS | no class beyond a stock block's | pass; LVS by tracing (no device deck) | R07 |
-| Scan (own script) | 16 chains, every flop a scan flop | 16 of 16 chains shift, 11,621 flops | R07 |
-| Four-state reset (own script) | no unknown control output | passes | R07 |
-| Coverage | 90% lines and branches | 100% and 100% | R07 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | R07 |
-| Liberty models vs. routed STA (own script) | within 10 ps | 6.9 / 5.2 / 5.5 ps at SS / TT / FF, estimates | R07 |
-| Cells | about 50,000 placed (estimate) | 76,140: 11,621 flops, 598 clock tree, 4,369 hold buffers, 59,535 logic | R07 |
+| Setup, `func`, SS | >= 0 | +22.3 ps (TT +315.7, FF +432.9 ps) | R11 |
+| Hold, `func` and `shift` | >= 0 at every corner | SS +22.4, TT +14.1, FF +2.8 ps | R11 |
+| Setup, `shift` (200 MHz), SS | >= 0 | +2,519.9 ps | R11 |
+| Slew, every corner | <= 320 ps | SS 272.8, TT 222.1, FF 220.0 ps | R11 |
+| Throughput (bench workload) | >= 102.4 Gb/s | 102.40 Gb/s | R11 (bench) |
+| Latency (bench workload) | <= 12 cycles | 10 | R11 (bench) |
+| Clock insertion, SS / TT / FF (own script) | <= 350 ps | 324.2 / 264.6 / 232.6 ps | R11 |
+| Clock skew, SS / TT / FF (own script) | <= 80 ps | 78.6 / 66.8 / 60.8 ps | R11 |
+| Clock pin slew at TT | <= 60 ps | **61.5 ps on 7 pins of one leaf** (R10 59.56, R07 58.85 ps) | R11 |
+| Outline | 1.5:1, 53% starting utilization, die at most 56,688 um2 | 291.6 x 194.4 um (56,687 um2), 54.2% as routed | R11 |
+| Signal layers | M1 to M7 | M2 to M7 (M1 pin access), no router violation | R11 |
+| SLVT share (own script) | <= 35% of cells | 26.7% | R11 |
+| Static IR drop | <= 3% per rail | VDD 0.90%, VSS 0.49% | R11 |
+| Power (workload, TT) | (reported) | 82.3 mW | R11 |
+| DRC, LVS | no class beyond a stock block's | pass; LVS by tracing (no device deck) | R11 |
+| Scan (own script) | 16 chains, every flop a scan flop | 16 of 16 chains shift, 11,621 flops | R11 |
+| Four-state reset (own script) | no unknown control output | passes | R11 |
+| Coverage | 90% lines and branches | 100% and 100% | R11 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | R11 |
+| Liberty models vs. routed STA (own script) | within 10 ps | 6.7 / 5.0 / 5.7 ps at SS / TT / FF, estimates | R11 |
+| Cells | about 50,000 placed (estimate) | 78,102: 11,621 flops, 598 clock tree, 5,860 hold buffers, 60,006 logic | R11 |
 
 The cell count is above the plan because of the job tags that the zero-write
 flush needs (run R01).
@@ -131,10 +129,14 @@ Closed:
   average to detailed routing in R06), a second hold repair on input paths
   with 20 ps more margin, and a split of the 40 clock leaves whose slew was
   high on the global routes.
+- Setup at SS with margin on a clean rebuild (R11): global route ends at
+  +34.0 ps, the routed database before the ECO at +23.1 ps (R07 to R10 lost
+  29 to 33 ps in detailed routing), sign-off +22.3 ps. Placement and the
+  clock tree repeat byte for byte from a clean clone (R10 and R11).
 - Liberty models at SS, TT and FF whose outputs carry late arcs from the max
-  analysis and early arcs from the min analysis, within 6.9 ps of the
-  routed block's own STA on R07 (7.1 ps on R06, where the method is
-  described in `runs/r06_liberty_models.rst`), read by OpenSTA only, and
+  analysis and early arcs from the min analysis, within 6.7 ps of the
+  routed block's own STA on R11 (6.9 ps on R07, 7.1 ps on R06, where the
+  method is described in `runs/r06_liberty_models.rst`), read by OpenSTA only, and
   estimates since the SRAM Liberty is typical only.
 - Hand-off views from `make handoff RUN=...`: GDS, LEF abstract (checked
   against the GDS), pin order, the three Liberty models, netlist with scan,
@@ -154,36 +156,31 @@ Closed:
 
 Open:
 
-- SIGNOFF PASS. The last verdict is R10's, below; the one before it, R07's,
-  was SIGNOFF FAIL on the slew of one net at SS after the ECO's reroute
-  (351.7 ps against 320). R08 and R09
-  (`runs/r08_rebuild.rst`, `runs/r09_clean_run.rst`) routed with setup met
-  at SS (+3.5 ps) and -2.9 ps of hold at FF; their ECO rerouted 7,000 to
-  7,500 nets and its router stopped four times with DRT-1231 (a pin
-  without an access point, on a net that the repair did not touch), always
-  in its third pass. R10 (`runs/r10_clean_run.rst`, commits 044405a and
-  8ed4507) moved the output port buffers to global route, repaired hold
-  there with a 15 ps margin and split nets to at most 48 loads: routed, hold
-  is met at every corner (+2.6 ps at FF) and the FF slew miss of R09's
-  78-load net is gone, but setup misses by less than 0.05 ps at SS and the
-  new fanout buffers (BUFx2 on 48 loads) left 2,023 pins over 320 ps at SS,
-  up to 417 ps. Its ECO then repaired them and rerouted 27,123 nets; the
-  first attempt stopped with DRT-1231 in the third pass, the second passed
-  it and ended with no router violation, but the reroute took setup at SS
-  to -3.4 ps (the bypass select into the lanes, through a fanout buffer
-  and an ECO wire buffer). Sign-off on R10's final database: SIGNOFF FAIL
-  on that one item (setup/func/SS, -3.4 ps on 4 of 25,131 endpoints), 27
-  checks pass, slew at every corner among them, hold +2.1 ps at FF; it is
-  the pending row now. Commit 4c81f08 adds a second slew repair after
-  the fanout split (on R10's tree: 173 buffers on 86 nets, global route at
-  +34.0 ps setup and +14.6 ps hold at FF); it has not been run through
-  detailed routing.
+- SIGNOFF PASS. The last verdict is R11's SIGNOFF FAIL on one item, clock
+  pin slew at TT: 61.5 ps against 60 ps on 7 of 11,621 clock pins, all on
+  `clknet_leaf_3_u_acc_b1/buffer_clk` (a BUFx12 on 40 flops, 28.9 ps at the
+  driver; the wire makes the rest). Global route splits a leaf whose
+  slowest sink is over 45 ps at SS on global routes, and this one was
+  under that bound; R07 and R10 passed the same check by 1.2 and 0.4 ps. It
+  is the pending row now (`signoff/pending`). The fix is on the routed
+  database: the ECO measures each leaf at TT on the routed wires
+  (`flow/scripts/clock_pin_slew.tcl`) and splits one whose slowest sink is
+  over 57 ps, as global route does; see `runs/r11_clean_run.rst` for what
+  has been run of it. Next: `make signoff` on R11's build, which keeps every
+  stage through detailed routing and redoes the ECO, final, views and
+  sign-off.
+- The earlier runs: R07 failed on the slew of one net at SS after the ECO's
+  reroute, R08 and R09 stopped in the ECO's reroute on DRT-1231 (a pin
+  without an access point, on a net that the repair did not touch), R10
+  failed on setup at SS (-3.4 ps) after its ECO rerouted 27,123 nets to
+  repair the slew that the fanout split at global route had left. R11,
+  with a second slew repair after the fanout split (commit 4c81f08), routed
+  with setup at +23.1 ps and rerouted 3,922 nets in its ECO, whose first
+  attempt passed.
 - The release run (`signoff run signoff/prion_agg.toml --release`) and
   `make handoff` on a signed-off database have not been made, since no run
-  is signed off.
-- Setup at SS is met before the ECO (+0.1 ps routed in R07, +3.5 ps in
-  R08 and R09, -0.0 ps in R10), but detailed routing still takes about 30 ps
-  from the global-route figure (R08: +32.9 to +3.5 ps, R10: +29.4 to -0.0 ps), on long nets from the accumulator
-  wrappers driven by x1 cells.
+  is signed off. `make handoff RUN=R10` was run on R10 as a trial of the
+  target (16 views, four view checks pass).
+- `doc/integration.rst` takes its figures from R07.
 - Three mutants in the age wrap compares survive, since a bench run cannot
   reach 2^24 blocks in its time.
