@@ -58,6 +58,29 @@ foreach net [signal_nets $block] {
     dict set pins_before [$net getName] [net_pins $net]
 }
 
+# Clock pin slew at TT
+# Sign-off holds each clock pin to 60 ps at TT. The leaves are split at
+# global route by their slew there (flow/scripts/clock_leaves.tcl), and
+# routing can still take a leaf over: in R11 clknet_leaf_3_u_acc_b1/buffer_clk
+# (BUFx12 on 40 flops, 28.9 ps at the driver) reached 61.5 ps at its far
+# flops at TT. Every leaf whose slowest sink is over 57 ps at TT on the
+# routed wires is split here in two by place, as at global route. The leaf
+# slews at TT are measured in a session of their own, since this one loads
+# SS and FF.
+set clock_slew_target 57.0
+exec env CLOCK_SLEW_DB=build/pd/5_2_route.odb CLOCK_SLEW_SPEF=build/pd/5_3_eco_before.spef \
+    CLOCK_SLEW_OUT=build/pd/reports/5_3_slow_leaves.txt CLOCK_SLEW_TARGET_PS=$clock_slew_target \
+    openroad -no_init -exit -threads 8 flow/scripts/clock_pin_slew.tcl \
+    >@ stdout 2>@ stderr
+set slow_leaves {}
+set f [open build/pd/reports/5_3_slow_leaves.txt r]
+foreach line [split [read $f] \n] {
+    if {[string trim $line] ne ""} {
+        lappend slow_leaves $line
+    }
+}
+close $f
+
 global_route -start_incremental
 
 # Output port buffers
@@ -78,8 +101,9 @@ set hold_worst [expr {min([sta::worst_slack_scene [sta::find_scene slow] min],
 set slew_violations [sta::max_slew_violation_count]
 set cap_violations [sta::max_capacitance_violation_count]
 set repair [expr {$setup_worst < 0 || $hold_worst < 0 || $slew_violations > 0 || $cap_violations > 0}]
-puts [format "ECO: routed setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations, repair %s" \
-    $setup_worst $hold_worst $slew_violations $cap_violations [expr {$repair ? "needed" : "not needed"}]]
+puts [format "ECO: routed setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations, %d clock leaves over %.0f ps at TT, repair %s" \
+    $setup_worst $hold_worst $slew_violations $cap_violations [llength $slow_leaves] $clock_slew_target \
+    [expr {$repair || [llength $slow_leaves] > 0 ? "needed" : "not needed"}]]
 
 # Repair
 # Slew and capacitance first, then setup at SS in functional mode and hold at
@@ -97,7 +121,56 @@ if {$repair} {
     repair_timing -hold -hold_margin 5 -skip_pin_swap -skip_buffer_removal -verbose
     repair_input_hold -hold_margin 5 -skip_pin_swap -skip_buffer_removal
 }
-if {$repair || $port_buffers > 0} {
+
+# Slow clock leaves, split after the repairs: cells that odb creates leave
+# the parasitics estimator in a state that stops repair_design (EST-0104,
+# flow/scripts/clock_leaves.tcl). The copy takes the far half of the sinks
+# along the leaf's longer side and stays beside the original, as at global
+# route.
+foreach line $slow_leaves {
+    # Read by pattern, not as a Tcl list, which would drop the escape in a
+    # name such as clknet_leaf_3_u_acc_b1\/buffer_clk.
+    if {![regexp {^(\S+)\s+(\S+)$} $line -> net_name worst]} {
+        error "ECO: unparsed line in 5_3_slow_leaves.txt: $line"
+    }
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        error "ECO: no clock leaf net $net_name"
+    }
+    set inst ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+        }
+    }
+    if {$inst eq ""} {
+        error "ECO: clock leaf net $net_name has no driver"
+    }
+    set placed {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend placed [list $iterm {*}[[$iterm getInst] getLocation]]
+        }
+    }
+    set xs [lmap entry $placed {lindex $entry 1}]
+    set ys [lmap entry $placed {lindex $entry 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set placed [lsort -integer -index $axis $placed]
+    set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_eco]
+    set clone_net [odb::dbNet_create $block ${net_name}_eco]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect [[$inst findITerm A] getNet]
+    [$clone findITerm Y] connect $clone_net
+    foreach entry [lrange $placed [expr {[llength $placed] / 2}] end] {
+        [lindex $entry 0] connect $clone_net
+    }
+    $clone setLocation {*}[$inst getLocation]
+    $clone setPlacementStatus PLACED
+    puts [format "ECO: split clock leaf %s (slowest sink %.1f ps at TT), %d of %d sinks to %s" \
+        $net_name $worst [expr {[llength $placed] - [llength $placed] / 2}] [llength $placed] [$clone getName]]
+}
+if {$repair || $port_buffers > 0 || [llength $slow_leaves] > 0} {
     detailed_placement
 }
 check_placement -verbose
