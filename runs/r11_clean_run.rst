@@ -150,8 +150,47 @@ check by 1.2 and 0.4 ps, so the bound at global route leaves little room.
 The fix belongs where the last misses are fixed, on the routed database:
 the ECO now measures every leaf at TT on the routed wires in a session of
 its own (``flow/scripts/clock_pin_slew.tcl``) and splits each leaf whose
-slowest sink is over 57 ps, as global route does, before its reroute. A
-trial of that ECO on R11's routed database is recorded below.
+slowest sink is over 57 ps, as global route does, before its reroute
+(commit 8f678e5).
+
+Trial of the leaf split in the ECO
+----------------------------------
+
+The ECO stage of commit 8f678e5 was run outside ``make`` on a copy of R11's
+``5_2_route.odb`` (8 threads, ``flow/scripts/eco.sh`` with the stage's own
+command). The first run stopped before routing with ``ECO: no clock leaf
+net clknet_leaf_3_u_acc_b1/buffer_clk``: the leaf list was read as a Tcl
+list, which drops the escape in the net name; it is now read by pattern,
+and an unparsed line stops the stage. The second run:
+
+.. code-block:: text
+
+   clock_pin_slew: 334 leaves at TT, slowest sink 61.59 ps, target 57.0 ps
+   ECO: routed setup 23.1 ps, hold 0.4 ps, 2 slew and 0 capacitance violations, 1 clock leaves over 57 ps at TT, repair needed
+   ECO: split clock leaf clknet_leaf_3_u_acc_b1\/buffer_clk (slowest sink 61.6 ps at TT), 20 of 40 sinks to clkbuf_leaf_3_u_acc_b1\/buffer_clk_eco
+   ECO: 64 cells added or changed, 4131 nets touched, 4102 wires taken up
+   [INFO DRT-0199]   Number of violations = 7992.
+   [INFO DRT-0199]   Number of violations = 610.
+   [INFO DRT-0199]   Number of violations = 412.
+   [INFO DRT-0199]   Number of violations = 0.
+   eco setup slow worst_ps 24.0 tns_ps 0.0
+   eco hold slow worst_ps 22.4 tns_ps 0.0
+   eco hold fast worst_ps 2.9 tns_ps 0.0
+   ECO: attempt 1 passed                                            (3,735 s)
+
+The flow's measurement at TT agrees with sign-off's on R11 (61.59 against
+61.518 ps). ``clock_pin_slew.tcl`` run again on the trial's result with
+its own extraction (``5_3_eco.spef``):
+
+.. code-block:: text
+
+   clock_pin_slew: 335 leaves at TT, slowest sink 44.90 ps, target 56.0 ps
+
+So the split leaf's far flops are now under 45 ps at TT, no other leaf is
+over it, and setup and hold keep R11's figures (+24.0 / +2.9 ps). This is
+the ECO's own extraction, not sign-off's; the trial result has not been
+through ``final``, the views or the sign-off command, and it is not a run
+of ``make``.
 
 Risk paths, own scripts and cells
 ---------------------------------

@@ -147,7 +147,9 @@ Closed:
   cannot be resumed by `make`, and pass.
 - CI in 584 s (9 min 44 s) on a clean clone of commit 028bcb5 with no HOME:
   function half 386 s, flow half 579 s, of which placement 282 s without
-  its timing-driven mode.
+  its timing-driven mode. The CI of the landing of commit 89a4d95 passed in
+  522 s; the function half (`make -k test`) on a clean clone of commit
+  8f678e5 with no HOME passed in 312 s (its flow half was not run there).
 - OWN-3: the hash pair is kept. A pair that reaches every slot pair moved
   evictions by -2% to +4% and forwards by -8% to +17% on the reference model,
   within the spread between seeds (`doc/design_review.rst`).
@@ -165,9 +167,13 @@ Open:
   is the pending row now (`signoff/pending`). The fix is on the routed
   database: the ECO measures each leaf at TT on the routed wires
   (`flow/scripts/clock_pin_slew.tcl`) and splits one whose slowest sink is
-  over 57 ps, as global route does; see `runs/r11_clean_run.rst` for what
-  has been run of it. Next: `make signoff` on R11's build, which keeps every
-  stage through detailed routing and redoes the ECO, final, views and
+  over 57 ps, as global route does (commit 8f678e5). A trial of that ECO
+  stage on R11's routed database, outside `make`, split the leaf and
+  rerouted 4,131 nets with no router violation; the slowest clock pin at TT
+  is then 44.9 ps on the ECO's own extraction, setup +24.0 ps at SS and
+  hold +2.9 ps at FF (`runs/r11_clean_run.rst`). It has not been through
+  the views or sign-off. Next: `make signoff` on R11's build, which keeps
+  every stage through detailed routing and redoes the ECO, final, views and
   sign-off.
 - The earlier runs: R07 failed on the slew of one net at SS after the ECO's
   reroute, R08 and R09 stopped in the ECO's reroute on DRT-1231 (a pin
