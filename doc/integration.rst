@@ -10,15 +10,15 @@ below, and the supply straps on M8 and M9 keep the 10.8 um pitch of the
 switch grid through every copy. These notes give what the engineer who
 places the copies needs beyond the port list in ``interface.rst``.
 
-Figures name the run they come from, each a record in ``runs/``. The
-clock, IR drop, power and Liberty accuracy figures are from R07, the
-closure rebuild. The view figures (pins, straps, the timestamp link and the
-routed gap) come from the four hand-off checks run on R07's final database
-and views with the commands of their ``make`` recipes (``make handoff`` could
-not be used there, since R07's build cannot be resumed by ``make``, see
-``runs/r07_closure.rst``). Pins, straps and the routed gap are the same as
-R06's to the last digit; the timestamp link's figures are R07's own.
-The block is not signed off yet (see ``README.md``).
+Figures name the run they come from, each a record in ``runs/``. Every
+figure here is from R12, the signed-off run of release 1.0 (``README.md``):
+one ``make signoff`` from a clean clone of commit 6363832 with an empty
+build folder, which gave SIGNOFF PASS. The view figures (pins, straps, the
+timestamp link and the routed gap) come from the four hand-off checks that
+``make handoff RUN=R12`` ran on R12's final database and views
+(``runs/r12_release.rst``). The LEF and the pin-order file are byte for
+byte those of R10; the pin and strap positions below were read again from
+R12's LEF.
 
 Hand-off views
 --------------
@@ -94,7 +94,7 @@ mirrored copy moves them off the grid (mirrored about the y axis, VSS would
 land 9.3 um into the pitch instead of 1.5 um). The timestamp also runs north
 to south only.
 
-.. list-table:: Pins, run R07 (LEF; the same in R06)
+.. list-table:: Pins, run R12 (LEF; the same in R06 to R11)
    :header-rows: 1
    :widths: 10 44 12 34
 
@@ -144,7 +144,7 @@ The block's grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, and M7, M8
 and M9 straps at 10.8 um. The M7 to M9 straps run to the die edge, so that
 the grid continues into the next copy.
 
-.. list-table:: Supply straps at 10.8 um, run R07 (the same in R06)
+.. list-table:: Supply straps at 10.8 um, run R12 (the same in R06 to R11)
    :header-rows: 1
    :widths: 12 14 14 30 30
 
@@ -197,7 +197,7 @@ The 118 register and scan wires run along the gap on the horizontal layers.
 A 10.8 um gap has 225 tracks on M4 (48 nm pitch) and 168 on M6 (64 nm
 pitch), so M4 alone holds them about twice over.
 ``scripts/column_route.tcl`` routed all 166 wires of such a gap between two
-copies of the R07 LEF with no router violation, on M4 and M5 alone (7,073
+copies of the R12 LEF with no router violation, on M4 and M5 alone (7,073
 and 1,187 um). That run had no switch straps in the gap and brought each bus
 in at one end, so it shows that the pins are reachable and the gap is wide
 enough, not how the switch will route it. Where the register bus enters the
@@ -219,7 +219,7 @@ capacitance), and times all 48 bits on the Liberty models at each corner.
 Both copies get ``clk`` at the same instant and the clock is propagated,
 because each model's arcs already contain its own clock tree.
 
-.. list-table:: Worst bit of the timestamp link, Liberty models of run R07
+.. list-table:: Worst bit of the timestamp link, Liberty models of run R12
    :header-rows: 1
    :widths: 10 10 20 20 20 20
 
@@ -231,53 +231,53 @@ because each model's arcs already contain its own clock tree.
      - Slack (ps)
    * - SS
      - setup
-     - 551.6
-     - -55.0
+     - 558.9
+     - -62.1
      - 30
-     - +723.4
+     - +723.2
    * - SS
      - hold
-     - 480.5
-     - 110.6
+     - 482.0
+     - 112.1
      - 8
      - +361.9
    * - TT
      - setup
-     - 432.9
-     - -87.3
+     - 432.3
+     - -87.0
      - 30
-     - +874.4
+     - +874.7
    * - TT
      - hold
-     - 369.8
-     - 112.7
+     - 370.9
+     - 113.9
      - 8
      - +249.0
    * - FF
      - setup
-     - 367.3
-     - -95.7
+     - 364.1
+     - -94.8
      - 30
-     - +948.4
+     - +950.7
    * - FF
      - hold
-     - 310.1
-     - 121.4
+     - 310.9
+     - 122.3
      - 8
-     - +180.7
+     - +180.6
 
-For example at SS, the latest bit leaves the upper copy 551.6 ps after the
-clock edge at its pin. The lower copy needs it no later than 55.0 ps after
+For example at SS, the latest bit leaves the upper copy 558.9 ps after the
+clock edge at its pin. The lower copy needs it no later than 62.1 ps after
 its own next edge (the setup arc is negative because its clock tree delays
-the capturing register), so the slack is 1250 - 30 - 551.6 + 55.0 = 723.4
+the capturing register), so the slack is 1250 - 30 - 558.9 + 62.1 = 723.2
 ps. The models carry no OCV derate. With 5% on each copy's clock tree, the
 launch and capture trees of two copies can differ by up to 10% of the
-insertion delay (23 ps at FF), and the R07 models used here are within
-5.5 ps of the block's own STA at FF (``scripts/liberty_accuracy.tcl``).
-Both together, about 29 ps, are far below the 180.7 ps of hold slack at FF.
+insertion delay (23 ps at FF), and the R12 models used here are within
+5.7 ps of the block's own STA at FF (``scripts/liberty_accuracy.tcl``).
+Both together, about 29 ps, are far below the 180.6 ps of hold slack at FF.
 The link's resistance (about 0.2 kohm) is left out, which costs well under
 1 ps. With no gap at all the clock to ``ts_out`` is 2.5 ps shorter at FF,
-for 178.2 ps of hold slack (``TIMESTAMP_GAP_UM=0``).
+for 178.1 ps of hold slack (``TIMESTAMP_GAP_UM=0``).
 
 Clocks
 ------
@@ -290,7 +290,7 @@ from the mean register arrival, so to balance the pipes against a copy, the
 switch should clock its pipe registers about that mean later than it clocks
 the copy's ``clk`` pin, or clock the copy's pin that much earlier.
 
-.. list-table:: Clock arrival at the block's registers, run R07
+.. list-table:: Clock arrival at the block's registers, run R12
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -299,22 +299,22 @@ the copy's ``clk`` pin, or clock the copy's pin that much earlier.
      - TT
      - FF
    * - Insertion, latest sink
-     - 323.9
-     - 263.3
-     - 231.4
+     - 324.1
+     - 264.5
+     - 232.5
    * - Skew
-     - 78.7
-     - 65.9
-     - 60.0
+     - 78.3
+     - 66.6
+     - 60.6
    * - Mean register arrival
-     - 293.9
-     - 236.4
-     - 205.6
+     - 294.4
+     - 236.8
+     - 205.9
 
 Insertion and skew are from ``scripts/clock_report.tcl`` on the final
-database with its SPEF, without OCV (``runs/r07_closure.rst``). The mean
+database with its SPEF, without OCV (``runs/r12_release.rst``). The mean
 arrival is the one that sign-off's port skew check measures on its own
-extraction. ``cfg_clk`` reaches its registers 56.1, 43.1 and 35.8 ps after
+extraction. ``cfg_clk`` reaches its registers 56.2, 43.2 and 35.9 ps after
 its pin on average (SS, TT, FF, same check), which matters little against
 the 2.0 ns budgets of the register port. The Liberty models contain these
 delays in every arc, so a switch STA that uses them with propagated clocks
@@ -356,7 +356,7 @@ mW for each 256x128 macro, is the block's share of the chip's budget. The
 switch grid's own drop down to the block's M9 pins adds to it, so the rest
 of the chip budget is what the switch grid may use.
 
-.. list-table:: Static drop, run R07 (full sign-off)
+.. list-table:: Static drop, run R12 (full sign-off)
    :header-rows: 1
    :widths: 30 35 35
 
@@ -364,13 +364,13 @@ of the chip budget is what the switch grid may use.
      - Worst drop
      - Share used of 3%
    * - VDD
-     - 6.28 mV (0.90% of 0.70 V)
+     - 6.31 mV (0.90% of 0.70 V)
      - under a third
    * - VSS
-     - 3.42 mV (0.49%)
+     - 3.43 mV (0.49%)
      - about one sixth
 
-Sign-off computed these at 82.2 mW, the bench workload's power at TT, with
+Sign-off computed these at 82.3 mW, the bench workload's power at TT, with
 an ideal supply on each of the 27 M9 straps of each net. Each copy draws
 about 117 mA, about 4.3 mA per strap, and the 32 copies about 3.8 A.
 
@@ -384,12 +384,12 @@ What the views leave out
   apply again on its pins.
 * Each output arc carries the late delay of the max analysis and, in
   rise-only and fall-only groups, the early delay of the min analysis. On
-  the final database of R07 every port path of the models is within 6.9 ps
-  of the block's own STA at SS (``scripts/liberty_accuracy.tcl``). The arcs
+  the final database of R12 every port path of the models is within 6.7 ps
+  of the block's own STA at SS (5.0 ps at TT, 5.7 ps at FF) (``scripts/liberty_accuracy.tcl``). The arcs
   assume an ideal edge at the clock pin, which makes the outputs about 4 ps
   early at SS behind the switch's BUFx4.
-* The models carry no power. The block's power is 82.2 mW on the bench
-  workload at TT (R07).
+* The models carry no power. The block's power is 82.3 mW on the bench
+  workload at TT (R12).
 * Every figure that involves the SRAM macros is an estimate, since their
   Liberty is typical only and the block derates it by 10% at every corner.
   That includes the Liberty models, the drop and the power (whose macro part,
@@ -397,13 +397,15 @@ What the views leave out
 * The GDS has no layout for the fakeram macros, which the kit provides as
   abstracts only. A chip-level DRC or LVS sees empty cells there.
 * Hold inside the block is judged on the block alone. Its worst hold slack
-  at FF is small (see ``README.md``), and a flat analysis of the switch,
+  at FF is +2.9 ps (R12, into a scan input pin inside the slot table), and a
+  flat analysis of the switch,
   with the block's netlist and SPEF read beside the top's, can see it a
   few ps worse than the block alone does: the sign-off tool's notes for
   ASAP7 give 4 to 6 ps on another block. This was not measured here, since
   no switch netlist exists in this project. A switch that times the copies
   flat should read the block's internal hold paths in that run and not
-  assume the block's own figure.
+  assume the block's own figure; a loss of 4 to 6 ps there would turn the
+  +2.9 ps into a miss of a few ps on that path.
 * The hand-off SDC of the functional mode leaves ``scan_en`` free, as the
   flow timed it, and bounds ``scan_en`` to ``scan_out[15]``. Sign-off holds
   ``scan_en`` low in that mode instead.

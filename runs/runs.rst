@@ -116,3 +116,12 @@ ps, area is standard cells plus macros.
      - 0
      - 0
      - 30,614
+   * - R12
+     - 6363832 (release 1.0)
+     - GDS, full sign-off run (SIGNOFF PASS), release run; ECO split one clock leaf and passed on its first attempt
+     - +24.0 (+23.1 routed, before the ECO)
+     - 0
+     - +2.9 (FF)
+     - 0
+     - 0
+     - 30,614
