@@ -114,8 +114,9 @@ judge constraints, taps, macros, supplies and scan chains and not slack. Both
 halves always run to their end, and CI fails if either fails, printing the
 last 60 lines of that half's log. Placement takes 8 threads and each
 sign-off run 4, so at most 12 threads are busy at once. A clean clone of
-commit 6363832 with no HOME passed in 563 s (function half 338 s, flow half
-559 s).
+commit 971b776 with no HOME passed in 338 s on an otherwise idle machine
+(function half 237 s, flow half 334 s); one of 6363832 passed in 563 s
+beside a running detailed route.
 
 Each stage reruns only when the content of its inputs changes. `build/`
 holds every result and is never committed.
@@ -170,9 +171,10 @@ Closed:
 - Hand-off views from `make handoff RUN=R12` with their four checks (LEF
   against GDS, pin order, timestamp link, routed gap) passing, and the
   integration notes in `doc/integration.rst` with every figure from R12.
-- CI in 563 s (9 min 23 s) on a clean clone of commit 6363832 with no HOME:
-  the function half (`make -k test`) beside the flow half through
-  placement without its timing-driven mode.
+- CI in 338 s on a clean clone of commit 971b776 with no HOME (563 s for
+  6363832 beside a running detailed route): the function half (`make -k
+  test`) beside the flow half through placement without its timing-driven
+  mode.
 - OWN-3: the hash pair is kept. A pair that reaches every slot pair moved
   evictions by -2% to +4% and forwards by -8% to +17% on the reference model,
   within the spread between seeds (`doc/design_review.rst`).
