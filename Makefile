@@ -53,6 +53,7 @@ signoff: gds views
 		|| failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory fourstate || failed="$$failed fourstate"; \
 	$(MAKE) --no-print-directory liberty-accuracy || failed="$$failed liberty-accuracy"; \
+	$(MAKE) --no-print-directory flat-column || failed="$$failed flat-column"; \
 	$(MAKE) --no-print-directory own-selftests || failed="$$failed own-selftests"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff: the sign-off command and every target script passed"

@@ -11,8 +11,9 @@ HANDOFF_SDC_INPUTS := $(PD_DIR)/6_final.odb $(PD_DIR)/6_final.spef $(PD_SETTINGS
                       flow/scripts/mode_sdc.tcl
 
 OWN_SELFTESTS += lef-gds-compare-selftest pin-order-check-selftest timestamp-path-selftest \
-                 column-route-selftest handoff-selftest
+                 column-route-selftest handoff-selftest flat-column-selftest
 
+.PHONY: flat-column flat-column-inputs flat-column-selftest
 .PHONY: handoff handoff-run-name mode_sdc view-checks lef-gds-compare pin-order-check \
         timestamp-path column-route lef-gds-compare-selftest pin-order-check-selftest \
         timestamp-path-selftest column-route-selftest handoff-selftest
@@ -55,6 +56,32 @@ column-route: views
 	    status=$$?; grep '^column_route' $(HANDOFF_CHECKS)/column_route.log; exit $$status
 
 view-checks: lef-gds-compare pin-order-check timestamp-path column-route
+
+# Flat timing of two copies in a column, at SS and FF in func and shift
+# The column's netlist, the gap's parasitics from column-route, and the nets
+# that cross a copy's edge stitched from both; then one column session and
+# one block-alone session for each corner and mode, four side by side.
+FLAT_BUILD := build/flat_column
+FLAT_CASES := SS:func SS:shift FF:func FF:shift
+FLAT_ENV = FLAT_BUILD=$(FLAT_BUILD) FLAT_NETLIST=$(PD_DIR)/6_final.v FLAT_SPEF=$(PD_DIR)/6_final.spef
+
+flat-column-inputs: column-route final
+	rm -rf $(FLAT_BUILD)
+	mkdir -p $(FLAT_BUILD)/inputs
+	openroad -no_init -exit scripts/flat_column_inputs.tcl > $(FLAT_BUILD)/inputs.log 2>&1; \
+	    status=$$?; grep '^flat_column_inputs' $(FLAT_BUILD)/inputs.log; exit $$status
+	python3 scripts/flat_column_spef.py $(PD_DIR)/6_final.spef $(FLAT_BUILD)/inputs/gap.spef \
+	    $(PD_PLATFORM)/setRC.tcl $(FLAT_BUILD)/inputs/top.spef
+
+flat-column: flat-column-inputs
+	@failed=""; pids=""; \
+	for case in $(FLAT_CASES); do \
+	    env $(FLAT_ENV) scripts/flat_column.sh $${case%%:*} $${case##*:} & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	python3 scripts/flat_column_check.py $(FLAT_BUILD) | tee $(FLAT_BUILD)/flat_column.log; \
+	status=$${PIPESTATUS[0]}; \
+	if [ -n "$$failed" ] || [ $$status -ne 0 ]; then exit 1; fi
 
 # The hand-off set, RUN naming the run it comes from
 handoff-run-name:
@@ -113,7 +140,7 @@ timestamp-path-selftest: $(HANDOFF_LIBS) scripts/timestamp_path.tcl
 column-route-selftest: $(HANDOFF_LEF) scripts/column_route.tcl tests/cases/bad_lef.py
 	mkdir -p $(HANDOFF_SELFTEST)
 	python3 tests/cases/bad_lef.py $(HANDOFF_LEF) $(HANDOFF_SELFTEST)/buried_pin.lef --move reg_req 0 -1.0
-	! env COLUMN_LEF=$(HANDOFF_SELFTEST)/buried_pin.lef openroad -no_init -exit -threads 4 scripts/column_route.tcl \
+	! env COLUMN_LEF=$(HANDOFF_SELFTEST)/buried_pin.lef COLUMN_OUT=$(HANDOFF_SELFTEST)/column openroad -no_init -exit -threads 4 scripts/column_route.tcl \
 	    > $(HANDOFF_SELFTEST)/buried_pin.log 2>&1
 	grep -q '^column_route: FAIL' $(HANDOFF_SELFTEST)/buried_pin.log
 	@echo "column-route-selftest: a register pin buried under the obstruction was caught"
@@ -132,3 +159,35 @@ handoff-selftest: $(HANDOFF_LIBS) $(HANDOFF_LEF) scripts/handoff.sh
 	! grep -F 'missing or empty: $(HANDOFF_SELFTEST)/partial/views/prion_agg_SS.lib' $(HANDOFF_SELFTEST)/partial.log
 	test ! -e $(HANDOFF_SELFTEST)/partial/out
 	@echo "handoff-selftest: a view set without the FF model and with an empty LEF was refused"
+
+# A column whose lower clk feed has no parasitics, and result files with an
+# unparsed line and with a negative slack
+FLAT_SELFTEST := build/own/flat_column
+flat-column-selftest: scripts/flat_column.tcl scripts/flat_column.sh scripts/flat_column_check.py \
+        tests/cases/flat_column/column_FF_func.txt
+	rm -rf $(FLAT_SELFTEST)
+	mkdir -p $(FLAT_SELFTEST)/results
+	cp tests/cases/flat_column/*.txt $(FLAT_SELFTEST)/results/
+	python3 scripts/flat_column_check.py $(FLAT_SELFTEST)/results > $(FLAT_SELFTEST)/good.log 2>&1
+	grep -q '^flat_column: PASS' $(FLAT_SELFTEST)/good.log
+	cp -r $(FLAT_SELFTEST)/results $(FLAT_SELFTEST)/unparsed
+	sed -i 's/^worst lower hold \(\S*\) /worst lower hold \1ps /' $(FLAT_SELFTEST)/unparsed/column_SS_shift.txt
+	! python3 scripts/flat_column_check.py $(FLAT_SELFTEST)/unparsed > $(FLAT_SELFTEST)/unparsed.log 2>&1
+	grep -q 'column_SS_shift.txt:[0-9]*: unparsed line: worst lower hold' $(FLAT_SELFTEST)/unparsed.log
+	grep -q '^flat_column: FAIL' $(FLAT_SELFTEST)/unparsed.log
+	cp -r $(FLAT_SELFTEST)/results $(FLAT_SELFTEST)/negative
+	sed -i 's/^worst link hold \S* /worst link hold -0.4 /' $(FLAT_SELFTEST)/negative/column_FF_func.txt
+	! python3 scripts/flat_column_check.py $(FLAT_SELFTEST)/negative > $(FLAT_SELFTEST)/negative.log 2>&1
+	grep -q '^flat_column: FF func hold link: slack -0.4 ps' $(FLAT_SELFTEST)/negative.log
+	grep -q '^flat_column: FAIL' $(FLAT_SELFTEST)/negative.log
+	test -f $(FLAT_BUILD)/inputs/top.spef || $(MAKE) --no-print-directory flat-column-inputs
+	mkdir -p $(FLAT_SELFTEST)/no_feed/inputs
+	cp $(FLAT_BUILD)/inputs/column_flat.v $(FLAT_SELFTEST)/no_feed/inputs/
+	awk '/^\*D_NET clk_lower /{skip = 1} !skip {print} skip && /^\*END/{skip = 0}' \
+	    $(FLAT_BUILD)/inputs/top.spef > $(FLAT_SELFTEST)/no_feed/inputs/top.spef
+	! grep -q '^\*D_NET clk_lower ' $(FLAT_SELFTEST)/no_feed/inputs/top.spef
+	! env FLAT_BUILD=$(FLAT_SELFTEST)/no_feed FLAT_NETLIST=$(PD_DIR)/6_final.v FLAT_SPEF=$(PD_DIR)/6_final.spef \
+	    scripts/flat_column.sh FF func > $(FLAT_SELFTEST)/no_feed.log 2>&1
+	grep -q '^flat_column: 1 nets without parasitics' $(FLAT_SELFTEST)/no_feed/column_FF_func.log
+	grep -q '^flat_column: FAIL' $(FLAT_SELFTEST)/no_feed/column_FF_func.log
+	@echo "flat-column-selftest: an unparsed result line, a negative link slack and a clock feed without parasitics were caught"

@@ -10,6 +10,9 @@ if {[info exists ::env(COLUMN_GAP_UM)]} {
     set gap_um $::env(COLUMN_GAP_UM)
 }
 set out build/column
+if {[info exists ::env(COLUMN_OUT)]} {
+    set out $::env(COLUMN_OUT)
+}
 file mkdir $out
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -115,4 +118,7 @@ if {$unrouted > 0 || $violations > 0} {
     puts "column_route: FAIL"
     exit 1
 }
+# The routed column, whose gap wires the flat timing of two copies reads
+# (scripts/flat_column_inputs.tcl)
+write_db $out/column_pair.odb
 puts "column_route: PASS"

@@ -100,3 +100,40 @@ proc report_worst_paths {} {
     unset_case_analysis [get_ports scan_en]
     report_checks -scenes fast -path_delay min -group_path_count 5 -digits 1
 }
+
+# Worst hold endpoints at FF, for reading one stage against the next
+# endpoint by endpoint: slack, data arrival and capture clock arrival (ps),
+# the capture clock net and the startpoint. The path objects are read out
+# before any pin property, since a property can start a new search, which
+# frees them.
+proc write_hold_endpoints {file count} {
+    set paths [find_timing_paths -path_delay min -scenes fast -group_path_count $count \
+                   -endpoint_path_count 1 -sort_by_slack]
+    set rows {}
+    foreach path $paths {
+        lappend rows [list [get_property $path endpoint] [get_property $path startpoint] \
+                          [get_property $path slack]]
+    }
+    set out [open $file w]
+    puts $out "# slack_ps data_arrival_ps capture_clock_ps capture_clock_net endpoint startpoint"
+    foreach row $rows {
+        lassign $row endpoint startpoint slack
+        set arrival [expr {min([get_property $endpoint arrival_min_rise],
+                               [get_property $endpoint arrival_min_fall])}]
+        set capture ""
+        set capture_net ""
+        set cell [get_cells -quiet -of_objects $endpoint]
+        if {$cell ne ""} {
+            set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+            if {$clock_pin ne ""} {
+                set capture [format %.1f [get_property $clock_pin arrival_min_rise]]
+                set capture_net [get_full_name [get_nets -of_objects $clock_pin]]
+            }
+        }
+        puts $out [format "%.1f %.1f %s %s %s %s" $slack $arrival \
+            [expr {$capture eq "" ? "-" : $capture}] [expr {$capture_net eq "" ? "-" : $capture_net}] \
+            [get_full_name $endpoint] [get_full_name $startpoint]]
+    }
+    close $out
+    puts "Wrote [llength $rows] hold endpoints at FF to $file"
+}

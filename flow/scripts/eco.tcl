@@ -3,7 +3,17 @@
 source flow/scripts/corners.tcl
 source flow/scripts/port_buffers.tcl
 
-read_db build/pd/5_2_route.odb
+# The routed database, or in a second round the first round's result
+# (flow/scripts/eco.sh)
+set eco_input build/pd/5_2_route.odb
+if {[info exists ::env(ECO_INPUT)]} {
+    set eco_input $::env(ECO_INPUT)
+}
+set eco_round 1
+if {[info exists ::env(ECO_ROUND)]} {
+    set eco_round $::env(ECO_ROUND)
+}
+read_db $eco_input
 read_slow_fast
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -18,12 +28,21 @@ file mkdir build/pd/reports
 # They are extracted in a session of their own, since extraction drops the
 # router's patches from the database that this stage writes. Nets that the
 # repair adds or changes are estimated until they are routed.
-exec env EXTRACT_DB=build/pd/5_2_route.odb EXTRACT_SPEF=build/pd/5_3_eco_before.spef \
+set before_spef build/pd/5_3_eco_before.spef
+if {$eco_round > 1} {
+    set before_spef build/pd/5_3_eco_round${eco_round}_before.spef
+}
+exec env EXTRACT_DB=$eco_input EXTRACT_SPEF=$before_spef \
     openroad -no_init -exit -threads 8 flow/scripts/extract.tcl \
     >@ stdout 2>@ stderr
-read_spef -corner slow build/pd/5_3_eco_before.spef
-read_spef -corner fast build/pd/5_3_eco_before.spef
+read_spef -corner slow $before_spef
+read_spef -corner fast $before_spef
 report_corner_slack eco_before
+# The worst hold endpoints at FF on the routed wires, to read against global
+# route's (build/pd/reports/5_1_grt_hold_ff.txt). A report only.
+if {[catch {write_hold_endpoints build/pd/reports/5_3_eco_round${eco_round}_before_hold_ff.txt 500} message]} {
+    puts "write_hold_endpoints: not written: $message"
+}
 
 # Snapshot
 # Each instance's master and place, and each net's pins, so that afterwards
@@ -68,7 +87,7 @@ foreach net [signal_nets $block] {
 # slews at TT are measured in a session of their own, since this one loads
 # SS and FF.
 set clock_slew_target 57.0
-exec env CLOCK_SLEW_DB=build/pd/5_2_route.odb CLOCK_SLEW_SPEF=build/pd/5_3_eco_before.spef \
+exec env CLOCK_SLEW_DB=$eco_input CLOCK_SLEW_SPEF=$before_spef \
     CLOCK_SLEW_OUT=build/pd/reports/5_3_slow_leaves.txt CLOCK_SLEW_TARGET_PS=$clock_slew_target \
     openroad -no_init -exit -threads 8 flow/scripts/clock_pin_slew.tcl \
     >@ stdout 2>@ stderr
@@ -88,26 +107,43 @@ global_route -start_incremental
 # a port left without one is buffered here.
 set port_buffers [buffer_output_ports $block ECO]
 
+# Hold margin at FF
+# A flat analysis of the switch times hold inside a copy a few ps worse than
+# the block alone: scripts/flat_column.tcl measured the change on two copies
+# of R12 in a column (doc/integration.rst). The block therefore keeps at
+# least hold_target_ps of hold at FF on its own routed wires, and the ECO
+# repairs hold whenever the routed database is under that target, not only
+# when it is negative. It repairs to hold_repair_margin_ps, since the reroute
+# of the repaired nets and their neighbours moves slack by a few ps: in R12
+# the ECO repaired to 5 ps on the routed wires and its own extraction after
+# the reroute read +2.9 ps. The result is judged on that extraction (below),
+# and flow/scripts/eco.sh runs a second round when it is under the target.
+set hold_target_ps 6.0
+set hold_repair_margin_ps 12.0
+
 # Need for a repair
 # Each reroute of the routed block risks DRT-1231 and changes nets that the
 # repair left alone, so the ECO repairs only when the routed database misses
-# a limit: setup at SS in func, hold at SS or FF, slew or capacitance. It
-# then repairs with the margins below; otherwise it changes nothing.
+# a limit or the hold target: setup at SS in func, hold at SS below 0 or at
+# FF below the target, slew or capacitance. It then repairs with the margins
+# below; otherwise it changes nothing.
 set_case_analysis 0 [get_ports scan_en]
 set setup_worst [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
 unset_case_analysis [get_ports scan_en]
-set hold_worst [expr {min([sta::worst_slack_scene [sta::find_scene slow] min],
-                          [sta::worst_slack_scene [sta::find_scene fast] min]) * 1e12}]
+set hold_slow_worst [expr {[sta::worst_slack_scene [sta::find_scene slow] min] * 1e12}]
+set hold_fast_worst [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12}]
 set slew_violations [sta::max_slew_violation_count]
 set cap_violations [sta::max_capacitance_violation_count]
-set repair [expr {$setup_worst < 0 || $hold_worst < 0 || $slew_violations > 0 || $cap_violations > 0}]
-puts [format "ECO: routed setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations, %d clock leaves over %.0f ps at TT, repair %s" \
-    $setup_worst $hold_worst $slew_violations $cap_violations [llength $slow_leaves] $clock_slew_target \
+set repair [expr {$setup_worst < 0 || $hold_slow_worst < 0 || $hold_fast_worst < $hold_target_ps ||
+                  $slew_violations > 0 || $cap_violations > 0}]
+puts [format "ECO round %d: routed setup %.1f ps, hold %.1f ps at SS and %.1f ps at FF (target %.1f), %d slew and %d capacitance violations, %d clock leaves over %.0f ps at TT, repair %s" \
+    $eco_round $setup_worst $hold_slow_worst $hold_fast_worst $hold_target_ps $slew_violations $cap_violations \
+    [llength $slow_leaves] $clock_slew_target \
     [expr {$repair || [llength $slow_leaves] > 0 ? "needed" : "not needed"}]]
 
 # Repair
-# Slew and capacitance first, then setup at SS in functional mode and hold at
-# FF with scan_en free, as in the earlier stages. Pin swaps and buffer
+# Slew and capacitance first, then setup at SS in functional mode and hold
+# with scan_en free, as in the earlier stages. Pin swaps and buffer
 # removal are left out, since both rewire nets in place and the snapshot
 # then misses them. Slew and capacitance are repaired 15% inside their
 # limits, since the reroute changes nets that the repair left alone: in R07
@@ -118,8 +154,9 @@ if {$repair} {
     set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal -verbose
     unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin 5 -skip_pin_swap -skip_buffer_removal -verbose
-    repair_input_hold -hold_margin 5 -skip_pin_swap -skip_buffer_removal
+    repair_timing -hold -hold_margin $hold_repair_margin_ps -skip_pin_swap -skip_buffer_removal -verbose
+    repair_input_hold -hold_margin $hold_repair_margin_ps -skip_pin_swap -skip_buffer_removal
+    report_corner_slack eco_repaired_estimate
 }
 
 # Slow clock leaves, split after the repairs: cells that odb creates leave
@@ -359,7 +396,14 @@ write_spef build/pd/5_3_eco.spef
 read_spef -corner slow build/pd/5_3_eco.spef
 read_spef -corner fast build/pd/5_3_eco.spef
 report_corner_slack eco
+# Judged on this extraction: flow/scripts/eco.sh reads this line.
+set hold_fast_after [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12}]
+puts [format "ECO round %d: hold at FF %.1f ps after the reroute, target %.1f ps: %s" \
+    $eco_round $hold_fast_after $hold_target_ps [expr {$hold_fast_after >= $hold_target_ps ? "met" : "under"}]]
 report_worst_paths
 # Slew and capacitance on the extracted result, for the log; sign-off judges.
 report_check_types -max_slew -max_capacitance -violators -digits 1
 report_design_area
+if {[catch {write_hold_endpoints build/pd/reports/5_3_eco_round${eco_round}_after_hold_ff.txt 500} message]} {
+    puts "write_hold_endpoints: not written: $message"
+}

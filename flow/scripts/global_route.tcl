@@ -120,3 +120,10 @@ report_worst_paths
 report_design_area
 
 write_db build/pd/5_1_grt.odb
+
+# The worst hold endpoints at FF, to read against the routed database's
+# (build/pd/reports/5_3_eco_round1_before_hold_ff.txt). A report only: if it
+# cannot be written, the log says so and the stage stands.
+if {[catch {write_hold_endpoints build/pd/reports/5_1_grt_hold_ff.txt 500} message]} {
+    puts "write_hold_endpoints: not written: $message"
+}
