@@ -188,6 +188,7 @@ flat-column-selftest: scripts/flat_column.tcl scripts/flat_column.sh scripts/fla
 	! grep -q '^\*D_NET clk_lower ' $(FLAT_SELFTEST)/no_feed/inputs/top.spef
 	! env FLAT_BUILD=$(FLAT_SELFTEST)/no_feed FLAT_NETLIST=$(PD_DIR)/6_final.v FLAT_SPEF=$(PD_DIR)/6_final.spef \
 	    scripts/flat_column.sh FF func > $(FLAT_SELFTEST)/no_feed.log 2>&1
-	grep -q '^flat_column: 1 nets without parasitics' $(FLAT_SELFTEST)/no_feed/column_FF_func.log
+	grep -q '^partly without parasitics: clkdrv_clk_lower/Y$$' $(FLAT_SELFTEST)/no_feed/column_FF_func.log
+	grep -q '^flat_column: 0 nets without parasitics and 1 partly without$$' $(FLAT_SELFTEST)/no_feed/column_FF_func.log
 	grep -q '^flat_column: FAIL' $(FLAT_SELFTEST)/no_feed/column_FF_func.log
 	@echo "flat-column-selftest: an unparsed result line, a negative link slack and a clock feed without parasitics were caught"
