@@ -393,6 +393,24 @@ The machine's ``signoff`` command is the sign-off. Its configuration is
 rest on the SRAM macros' typical-only Liberty (10% derate at every corner)
 or on their abstract views are estimates.
 
+Hold margin
+~~~~~~~~~~~
+
+The block keeps at least 6 ps of hold slack at FF on its own, in both modes,
+where sign-off asks for 0. The switch times the copies in its own analysis,
+which may be flat, with its own clock feed to each copy, and the sign-off
+tool's notes for ASAP7 report hold inside a block read 4 to 6 ps worse flat
+than on the block alone. The margin is the top of that range. It is also
+at least the change that ``scripts/flat_column.tcl`` measures on two copies
+of the block in a column, plus 2 ps: that change was 0.0 ps on every listed
+endpoint at SS and FF in both modes on the release 1.0 netlist
+(``doc/integration.rst``), so the 6 ps bind. The ECO stage keeps the margin
+(``flow/scripts/eco.tcl``): whenever hold at FF on the routed wires is under
+6 ps, it repairs hold to 12 ps, judges the result on its own extraction
+after the reroute, and repairs once more if that is still under 6 ps.
+``make signoff`` runs the flat column timing, which fails on any negative
+slack inside either copy or on the timestamp link.
+
 Verification
 ------------
 

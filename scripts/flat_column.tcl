@@ -5,8 +5,9 @@
 # (scripts/flat_column_inputs.tcl), each copy's SPEF read under its instance
 # path, the timestamp link with the routed gap's parasitics, and clk,
 # cfg_clk and scan_en fed from top ports through the switch's feed buffers.
-# FLAT_DESIGN=block: the block alone with the sign-off SDC of the mode, as
-# sign-off times it, for the same endpoints.
+# FLAT_DESIGN=block: the block alone, its clock ports driven by the block
+# SDC's BUFx4, for the same endpoints. Both get the block SDC's clocks,
+# uncertainty, derates and crossing exceptions and no port budgets.
 #
 # Environment: FLAT_DESIGN (column or block), FLAT_CORNER (SS or FF),
 # FLAT_MODE (func or shift), FLAT_NETLIST, FLAT_SPEF (the block's final
@@ -142,39 +143,44 @@ if {[llength $unannotated] > 0 || [llength $partial] > 0} {
 }
 
 # Constraints
+# Both designs get the block SDC's clocks, uncertainty, derates and crossing
+# exceptions, the column on its top ports and the block on its own. Neither
+# gets the block's port budgets: the copies' inputs and outputs other than
+# the link are left unconstrained in the column, and so are the block's, so
+# that in both only the paths inside the block (and the link) are timed.
+# The block alone is driven as sign-off drives it, by the SDC's BUFx4 on
+# each clock port; the column by the feeds of flat_column_inputs.tcl.
+set periods [expr {$mode eq "func" ? {clk 1250 cfg_clk 4000} : {clk 5000 cfg_clk 5000}}]
+dict for {clock period} $periods {
+    create_clock -name $clock -period $period [get_ports $clock]
+}
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+set_propagated_clock [all_clocks]
 if {$design eq "column"} {
-    # The block's clocks on the top ports, with the block SDC's uncertainty,
-    # derates and crossing exceptions; the inputs and outputs of the copies
-    # other than the link are left unconstrained, so that only paths inside
-    # a copy and on the link are timed.
-    set periods [expr {$mode eq "func" ? {clk 1250 cfg_clk 4000} : {clk 5000 cfg_clk 5000}}]
-    dict for {clock period} $periods {
-        create_clock -name $clock -period $period [get_ports $clock]
-    }
-    set_clock_uncertainty -setup 30 [all_clocks]
-    set_clock_uncertainty -hold 8 [all_clocks]
-    set_propagated_clock [all_clocks]
     set_input_transition 20 [get_ports {clk cfg_clk scan_en}]
-    set_case_analysis [expr {$mode eq "func" ? 0 : 1}] [get_ports scan_en]
-    set_timing_derate -early -cell_delay -net_delay 0.95
-    set_timing_derate -late -cell_delay -net_delay 1.05
-    set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
-    set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
-    set bound [dict get $periods clk]
-    set_max_delay $bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
-    set_max_delay $bound -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
-    set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
-    set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
     set scopes {upper lower}
 } else {
-    set ::SIGNOFF_MODE $mode
-    set sdc [expr {$mode eq "func" ? "constraints/prion_agg.sdc" : "constraints/prion_agg_shift.sdc"}]
-    if {[catch {read_sdc $sdc} message]} {
-        fail "reading $sdc stopped: $message"
-    }
-    set_propagated_clock [all_clocks]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [get_ports {clk cfg_clk scan_en}]
     set scopes {block}
 }
+# scan_en is held low in func. In shift it is left free rather than held
+# high: OpenSTA passes no clock edge through an ICG whose test enable is
+# held at 1, which would leave every register behind a clock gate untimed
+# (the sign-off tool times them). Free, it times the scan and the
+# functional data paths at the shift clock.
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
+set bound [dict get $periods clk]
+set_max_delay $bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_max_delay $bound -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 
 # Clock at the copies' pins, read at the first cell inside each copy
 if {$design eq "column"} {
@@ -196,9 +202,8 @@ if {$design eq "column"} {
     }
 }
 
-# Paths inside a scope start and end at cells of it: a path from or to a
-# port (a name without a '/') is no path inside the block, and a copy's
-# paths start and end under its instance.
+# Paths inside a scope start and end at cells of it (a name without a '/'
+# is a port), and a copy's paths start and end under its instance.
 proc scope_prefix {scope} {
     return [expr {$scope eq "block" ? "" : "u_$scope/"}]
 }
@@ -238,11 +243,10 @@ proc report_scope {scope check paths} {
 }
 
 sta::set_report_path_format full_clock_expanded
-# The worst paths of the whole design, sorted into scopes. Each copy, and
-# the block alone, has far fewer port paths than this count.
-set searched 1000
+# The worst paths of the design, sorted into scopes. No port is
+# constrained, so the lists hold only paths between cells.
 foreach check {setup hold} side {max min} {
-    set paths [find_timing_paths -path_delay $side -group_path_count $searched -endpoint_path_count 1]
+    set paths [find_timing_paths -path_delay $side -group_path_count 200 -endpoint_path_count 1]
     foreach scope $scopes {
         report_scope $scope $check $paths
     }
@@ -259,15 +263,14 @@ if {$design eq "column"} {
     }
 }
 
-# The block's slack on the column's endpoints: inside the block for the
-# copies' endpoints, and from any start for the link's.
+# The block's slack on the endpoints inside the column's copies
 if {$design eq "block" && [info exists ::env(FLAT_ENDPOINTS)]} {
     set f [open $::env(FLAT_ENDPOINTS) r]
     set lines [split [read $f] \n]
     close $f
     set seen [dict create]
     foreach line $lines {
-        if {![regexp {^(?:worst|endpoint) (upper|lower|link) (setup|hold) \S+ u_(?:upper|lower)/(\S+)} \
+        if {![regexp {^(?:worst|endpoint) (upper|lower) (setup|hold) \S+ u_(?:upper|lower)/(\S+)} \
                   $line -> scope check endpoint]} {
             continue
         }
@@ -280,15 +283,14 @@ if {$design eq "block" && [info exists ::env(FLAT_ENDPOINTS)]} {
         if {$pin eq "NULL" || $pin eq ""} {
             fail "the column's endpoint $endpoint is not a pin of the block"
         }
-        # The worst path to the pin, from inside the block for a copy's
-        # endpoint (a start without a '/' is a port), from anywhere for the
-        # link's.
+        # The worst path to the pin from inside the block (a start without a
+        # '/' is a port)
         set paths [find_timing_paths -to $pin -path_delay $side -endpoint_path_count 20 \
                        -group_path_count 20]
         set slack none
         foreach path $paths {
             set start [get_full_name [get_property $path startpoint]]
-            if {$scope ne "link" && [string first / $start] < 0} {
+            if {[string first / $start] < 0} {
                 continue
             }
             set value [get_property $path slack]
