@@ -10,7 +10,8 @@ below, and the supply straps on M8 and M9 keep the 10.8 um pitch of the
 switch grid through every copy. These notes give what the engineer who
 places the copies needs beyond the port list in ``interface.rst``.
 
-Figures name the run they come from, each a record in ``runs/``. Every
+Figures name the run they come from, each a record in ``runs/``. Apart
+from the flat column timing, whose run T12 is named in its section, every
 figure here is from R12, the signed-off run of release 1.0 (``README.md``):
 one ``make signoff`` from a clean clone of commit 6363832 with an empty
 build folder, which gave SIGNOFF PASS. The view figures (pins, straps, the
@@ -279,6 +280,142 @@ The link's resistance (about 0.2 kohm) is left out, which costs well under
 1 ps. With no gap at all the clock to ``ts_out`` is 2.5 ps shorter at FF,
 for 178.1 ps of hold slack (``TIMESTAMP_GAP_UM=0``).
 
+Flat timing of a column
+-----------------------
+
+``make flat-column`` (part of ``make signoff``) times two copies in a column
+flat, as a switch that reads the copies' netlists would, and the block alone
+on the same endpoints. ``scripts/flat_column_inputs.tcl`` writes a netlist
+``column_flat`` with two instances of the final netlist, ``u_upper`` above
+``u_lower``, and extracts the 48 timestamp links from the gap that
+``scripts/column_route.tcl`` routed. ``scripts/flat_column_spef.py`` stitches
+each net that crosses a copy's edge from the copy's own extracted port net,
+the wire outside it and, for a link, the other copy's port net, since
+OpenSTA looks a driver's parasitics up on the highest net it joins. Each
+copy's SPEF is read under its instance path. ``scripts/flat_column.tcl`` then
+runs one session a corner and mode (SS and FF, ``func`` and ``shift``) for
+the column and one for the block alone, and ``scripts/flat_column_check.py``
+gives the verdict. It fails on a negative slack inside either copy or on the
+link, on a driven net without parasitics, and on a result line it cannot
+parse.
+
+The clock feed stands for the end of a switch clock tree at a copy: one
+BUFx12_ASAP7_75t_SL (the buffer of the block's own tree, which a tree built
+by the same tool in the same kit also uses) for each copy and clock, 20 um
+of wire from the pin on the pin's layer (``clk`` on M4 at the west edge,
+``cfg_clk`` on M5 at the north edge), and the two buffers of a clock on one
+top port through two 102.6 um branches of M5 (half the copies' 205.2 um
+pitch), with a 20 ps transition at the port. ``scan_en`` reaches both copies
+on the same branches. The block alone is driven by the SDC's BUFx4 on its
+clock ports, as sign-off drives it. Both get the block SDC's clocks,
+uncertainty, OCV derates and crossing bounds, and neither gets the port
+budgets, so that only paths inside the block, and in the column the link,
+are timed. ``scan_en`` is held low in ``func`` and left free in ``shift``:
+OpenSTA passes no clock edge through an integrated clock gate whose test
+enable is held high, which would leave the registers behind the clock gates
+untimed.
+
+.. list-table:: Flat column and block alone, release 1.0 netlist (run T12, see below)
+   :header-rows: 1
+   :widths: 10 10 10 14 14 14 14 14
+
+   * - Corner
+     - Mode
+     - Check
+     - Inside ``u_upper`` (ps)
+     - Inside ``u_lower`` (ps)
+     - Link (ps)
+     - Block alone (ps)
+     - Change (ps)
+   * - SS
+     - func
+     - setup
+     - +24.0
+     - +24.0
+     - +662.3
+     - +24.0
+     - 0.0
+   * - SS
+     - func
+     - hold
+     - +22.4
+     - +22.4
+     - +309.6
+     - +22.4
+     - 0.0
+   * - SS
+     - shift
+     - setup
+     - +3,774.0
+     - +3,774.0
+     - +4,412.3
+     - +3,774.0
+     - 0.0
+   * - SS
+     - shift
+     - hold
+     - +22.4
+     - +22.4
+     - +309.6
+     - +22.4
+     - 0.0
+   * - FF
+     - func
+     - setup
+     - +457.6
+     - +457.6
+     - +911.8
+     - +457.6
+     - 0.0
+   * - FF
+     - func
+     - hold
+     - +2.9
+     - +2.9
+     - +146.3
+     - +2.9
+     - 0.0
+   * - FF
+     - shift
+     - setup
+     - +4,207.6
+     - +4,207.6
+     - +4,661.8
+     - +4,207.6
+     - 0.0
+   * - FF
+     - shift
+     - hold
+     - +2.9
+     - +2.9
+     - +146.3
+     - +2.9
+     - 0.0
+
+The change is the column's slack less the block alone's on the same
+endpoint, read on the 20 worst endpoints of each copy for each check: it was
+0.0 ps on all of them at both corners in both modes. The two copies' trees
+share only the top port, so their launch and capture clocks differ by the
+feed buffers' OCV derate, but a path inside one copy starts and ends on that
+copy's own tree, whose common part up to the leaves takes the same feed; the
+clock pin slew at the first cell inside each copy was 20.4 ps at SS and
+14.9 ps at FF for ``clk`` (20.6 and 15.2 ps for ``cfg_clk``). The block
+alone reads sign-off's own figures (setup at SS +24.0 ps, hold at FF
++2.9 ps). What this analysis does not model is listed under "What the views
+leave out".
+
+The link reads +146.3 ps of hold at FF flat, against +180.6 ps on the
+Liberty models above. The difference, 34.3 ps, is about what the section
+above allows for: the 5% OCV derate on each copy's own tree, which the
+models leave out (the launch tree early and the capture tree late), and the
+models' accuracy.
+
+These figures come from run T12: the trial build of release 1.0 (R11's
+routed database with the ECO of commit 8f678e5, the ECO that R12 ran,
+through final, GDS, views and sign-off), whose sign-off report gives R12's
+figures to the last digit and the same ten worst hold paths at FF
+(``runs/r13_release.rst``). R12's own build was not kept.
+
 Clocks
 ------
 
@@ -396,16 +533,16 @@ What the views leave out
   54.6 mW, is the macros' stated figure).
 * The GDS has no layout for the fakeram macros, which the kit provides as
   abstracts only. A chip-level DRC or LVS sees empty cells there.
-* Hold inside the block is judged on the block alone. Its worst hold slack
-  at FF is +2.9 ps (R12, into a scan input pin inside the slot table), and a
-  flat analysis of the switch,
-  with the block's netlist and SPEF read beside the top's, can see it a
-  few ps worse than the block alone does: the sign-off tool's notes for
-  ASAP7 give 4 to 6 ps on another block. This was not measured here, since
-  no switch netlist exists in this project. A switch that times the copies
-  flat should read the block's internal hold paths in that run and not
-  assume the block's own figure; a loss of 4 to 6 ps there would turn the
-  +2.9 ps into a miss of a few ps on that path.
+* Hold inside the block is judged on the block alone by sign-off. A flat
+  analysis of two copies in a column (above) read the paths inside a copy
+  0.0 ps different from the block alone on release 1.0's netlist. That
+  analysis models the switch's clock feed and the timestamp link; it does
+  not model a switch SDC with other uncertainty or derates, crosstalk from
+  switch wires over the copy, or a switch tree whose feed to a copy differs
+  from the BUFx12 and wires described above. The sign-off tool's notes for
+  ASAP7 report 4 to 6 ps worse hold inside a block in a flat analysis of
+  another design, so the block keeps 6 ps of hold at FF on its own
+  (``spec.rst``, Hold margin).
 * The hand-off SDC of the functional mode leaves ``scan_en`` free, as the
   flow timed it, and bounds ``scan_en`` to ``scan_out[15]``. Sign-off holds
   ``scan_en`` low in that mode instead.
