@@ -25,9 +25,9 @@ commits change only run records, this README and the integration notes
 (`git diff --stat b3b063d` lists them).
 
 What stays open is listed under Status below: three mutants that a bench run
-cannot reach, and figures that rest on estimates (the SRAM macros' Liberty
-is typical only, LVS traces metal without a device deck, and the block's
-hold at FF in a flat switch analysis was not measured).
+cannot reach, figures that rest on estimates (the SRAM macros' Liberty is
+typical only, LVS traces metal without a device deck), and release 1.1,
+which keeps a 6 ps hold margin at FF for the switch's flat analysis.
 
 ## Targets and results
 
@@ -190,10 +190,16 @@ Open:
   (their Liberty is typical only, derated by 10%), including the Liberty
   models, power and IR drop; LVS traces the GDS's metal to the cells' pins,
   since ASAP7 has no device deck here; the fakeram macros have no layout.
-- Hold at FF is +2.9 ps on the block alone. A flat switch analysis can read
-  a block's internal hold a few ps worse (the sign-off tool's ASAP7 notes
-  give 4 to 6 ps on another block); no switch netlist exists here, so this
-  was not measured (`doc/integration.rst`).
+- Release 1.1 (issue 17), in progress: hold at FF is +2.9 ps on the block
+  alone in release 1.0, under the 6 ps margin that the specification now
+  asks the block to keep (`doc/spec.rst`, Hold margin). The flat timing of
+  two copies in a column (`make flat-column`, run by `make signoff`) read
+  0.0 ps of change from the block alone on release 1.0's netlist (run T12,
+  `doc/integration.rst`). The ECO now repairs hold at FF to 12 ps whenever
+  the routed database is under 6 ps; run R13, a clean `make signoff` of
+  commit 9413b5c, builds release 1.1 with it. Of the 109 endpoints under
+  12 ps at FF on the routed database of release 1.0, 99 are launched and
+  captured on different clock leaves and 85 are scan inputs.
 - The earlier runs and why they failed are in `runs/runs.rst`: R07 on the
   slew of one net at SS after the ECO's reroute, R08 and R09 stopped in the
   ECO's reroute on DRT-1231, R10 on setup at SS (-3.4 ps), R11 on clock pin
