@@ -11,15 +11,15 @@ switch grid through every copy. These notes give what the engineer who
 places the copies needs beyond the port list in ``interface.rst``.
 
 Figures name the run they come from, each a record in ``runs/``. Apart
-from the flat column timing, whose run T12 is named in its section, every
-figure here is from R12, the signed-off run of release 1.0 (``README.md``):
-one ``make signoff`` from a clean clone of commit 6363832 with an empty
-build folder, which gave SIGNOFF PASS. The view figures (pins, straps, the
-timestamp link and the routed gap) come from the four hand-off checks that
-``make handoff RUN=R12`` ran on R12's final database and views
-(``runs/r12_release.rst``). The LEF and the pin-order file are byte for
-byte those of R10; the pin and strap positions below were read again from
-R12's LEF.
+from the flat column timing of release 1.0, whose run T12 is named in its
+section, every figure here is from R13, the signed-off run of release 1.1
+(``README.md``): one ``make signoff`` from a clean clone of commit 9413b5c
+with an empty build folder, which gave SIGNOFF PASS. The view figures
+(pins, straps, the timestamp link and the routed gap) come from the four
+hand-off checks that ``make handoff RUN=R13`` ran on R13's final database
+and views (``runs/r13_release.rst``). The LEF and the pin-order file are
+byte for byte those of R10 to R12, so the pin and strap positions below
+are unchanged.
 
 Hand-off views
 --------------
@@ -95,7 +95,7 @@ mirrored copy moves them off the grid (mirrored about the y axis, VSS would
 land 9.3 um into the pitch instead of 1.5 um). The timestamp also runs north
 to south only.
 
-.. list-table:: Pins, run R12 (LEF; the same in R06 to R11)
+.. list-table:: Pins, run R13 (LEF; the same in R06 to R12)
    :header-rows: 1
    :widths: 10 44 12 34
 
@@ -145,7 +145,7 @@ The block's grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, and M7, M8
 and M9 straps at 10.8 um. The M7 to M9 straps run to the die edge, so that
 the grid continues into the next copy.
 
-.. list-table:: Supply straps at 10.8 um, run R12 (the same in R06 to R11)
+.. list-table:: Supply straps at 10.8 um, run R13 (the same in R06 to R12)
    :header-rows: 1
    :widths: 12 14 14 30 30
 
@@ -198,7 +198,7 @@ The 118 register and scan wires run along the gap on the horizontal layers.
 A 10.8 um gap has 225 tracks on M4 (48 nm pitch) and 168 on M6 (64 nm
 pitch), so M4 alone holds them about twice over.
 ``scripts/column_route.tcl`` routed all 166 wires of such a gap between two
-copies of the R12 LEF with no router violation, on M4 and M5 alone (7,073
+copies of the R13 LEF with no router violation, on M4 and M5 alone (7,073
 and 1,187 um). That run had no switch straps in the gap and brought each bus
 in at one end, so it shows that the pins are reachable and the gap is wide
 enough, not how the switch will route it. Where the register bus enters the
@@ -220,7 +220,7 @@ capacitance), and times all 48 bits on the Liberty models at each corner.
 Both copies get ``clk`` at the same instant and the clock is propagated,
 because each model's arcs already contain its own clock tree.
 
-.. list-table:: Worst bit of the timestamp link, Liberty models of run R12
+.. list-table:: Worst bit of the timestamp link, Liberty models of run R13
    :header-rows: 1
    :widths: 10 10 20 20 20 20
 
@@ -232,53 +232,53 @@ because each model's arcs already contain its own clock tree.
      - Slack (ps)
    * - SS
      - setup
-     - 558.9
-     - -62.1
+     - 553.6
+     - -57.0
      - 30
-     - +723.2
+     - +723.4
    * - SS
      - hold
-     - 482.0
-     - 112.1
+     - 481.9
+     - 111.9
      - 8
-     - +361.9
+     - +362.0
    * - TT
      - setup
-     - 432.3
-     - -87.0
+     - 432.1
+     - -86.8
      - 30
-     - +874.7
+     - +874.8
    * - TT
      - hold
-     - 370.9
-     - 113.9
+     - 370.8
+     - 113.8
      - 8
      - +249.0
    * - FF
      - setup
-     - 364.1
-     - -94.8
+     - 364.0
+     - -94.7
      - 30
      - +950.7
    * - FF
      - hold
-     - 310.9
-     - 122.3
+     - 310.8
+     - 122.2
      - 8
      - +180.6
 
-For example at SS, the latest bit leaves the upper copy 558.9 ps after the
-clock edge at its pin. The lower copy needs it no later than 62.1 ps after
+For example at SS, the latest bit leaves the upper copy 553.6 ps after the
+clock edge at its pin. The lower copy needs it no later than 57.0 ps after
 its own next edge (the setup arc is negative because its clock tree delays
-the capturing register), so the slack is 1250 - 30 - 558.9 + 62.1 = 723.2
+the capturing register), so the slack is 1250 - 30 - 553.6 + 57.0 = 723.4
 ps. The models carry no OCV derate. With 5% on each copy's clock tree, the
 launch and capture trees of two copies can differ by up to 10% of the
-insertion delay (23 ps at FF), and the R12 models used here are within
-5.7 ps of the block's own STA at FF (``scripts/liberty_accuracy.tcl``).
+insertion delay (23 ps at FF), and the R13 models used here are within
+5.6 ps of the block's own STA at FF (``scripts/liberty_accuracy.tcl``).
 Both together, about 29 ps, are far below the 180.6 ps of hold slack at FF.
 The link's resistance (about 0.2 kohm) is left out, which costs well under
 1 ps. With no gap at all the clock to ``ts_out`` is 2.5 ps shorter at FF,
-for 178.1 ps of hold slack (``TIMESTAMP_GAP_UM=0``).
+for 178.2 ps of hold slack (``TIMESTAMP_GAP_UM=0``).
 
 Flat timing of a column
 -----------------------
@@ -392,25 +392,105 @@ untimed.
      - +2.9
      - 0.0
 
+.. list-table:: Flat column and block alone, release 1.1 netlist (run R13)
+   :header-rows: 1
+   :widths: 10 10 10 14 14 14 14 14
+
+   * - Corner
+     - Mode
+     - Check
+     - Inside ``u_upper`` (ps)
+     - Inside ``u_lower`` (ps)
+     - Link (ps)
+     - Block alone (ps)
+     - Change (ps)
+   * - SS
+     - func
+     - setup
+     - +22.3
+     - +22.3
+     - +662.7
+     - +22.3
+     - 0.0
+   * - SS
+     - func
+     - hold
+     - +30.8
+     - +30.8
+     - +309.6
+     - +30.8
+     - 0.0
+   * - SS
+     - shift
+     - setup
+     - +3,772.3
+     - +3,772.3
+     - +4,412.7
+     - +3,772.3
+     - 0.0
+   * - SS
+     - shift
+     - hold
+     - +30.8
+     - +30.8
+     - +309.6
+     - +30.8
+     - 0.0
+   * - FF
+     - func
+     - setup
+     - +455.8
+     - +455.8
+     - +911.9
+     - +455.8
+     - 0.0
+   * - FF
+     - func
+     - hold
+     - +9.5
+     - +9.5
+     - +146.3
+     - +9.5
+     - 0.0
+   * - FF
+     - shift
+     - setup
+     - +4,205.8
+     - +4,205.8
+     - +4,661.9
+     - +4,205.8
+     - 0.0
+   * - FF
+     - shift
+     - hold
+     - +9.5
+     - +9.5
+     - +146.3
+     - +9.5
+     - 0.0
+
 The change is the column's slack less the block alone's on the same
 endpoint, read on the 20 worst endpoints of each copy for each check: it was
-0.0 ps on all of them at both corners in both modes. The two copies' trees
-share only the top port, so their launch and capture clocks differ by the
+0.0 ps on all of them at both corners in both modes, on both netlists. In
+release 1.1 the worst hold inside a copy at FF is +9.5 ps, flat and alone
+(release 1.0: +2.9 ps), which keeps the 6 ps margin of ``spec.rst`` (Hold
+margin). The two copies' trees share only the top port, so their launch and
+capture clocks differ by the
 feed buffers' OCV derate, but a path inside one copy starts and ends on that
 copy's own tree, whose common part up to the leaves takes the same feed; the
 clock pin slew at the first cell inside each copy was 20.4 ps at SS and
-14.9 ps at FF for ``clk`` (20.6 and 15.2 ps for ``cfg_clk``). The block
-alone reads sign-off's own figures (setup at SS +24.0 ps, hold at FF
-+2.9 ps). What this analysis does not model is listed under "What the views
-leave out".
+14.9 ps at FF for ``clk`` (20.6 and 15.2 ps for ``cfg_clk``), in both runs.
+The block alone reads sign-off's own figures (T12: setup at SS +24.0 ps,
+hold at FF +2.9 ps; R13: +22.3 and +9.5 ps). What this analysis does not
+model is listed under "What the views leave out".
 
-The link reads +146.3 ps of hold at FF flat, against +180.6 ps on the
-Liberty models above. The difference, 34.3 ps, is about what the section
+The link reads +146.3 ps of hold at FF flat in both runs, against +180.6 ps
+on the Liberty models above. The difference, 34.3 ps, is about what the section
 above allows for: the 5% OCV derate on each copy's own tree, which the
 models leave out (the launch tree early and the capture tree late), and the
 models' accuracy.
 
-These figures come from run T12: the trial build of release 1.0 (R11's
+The release 1.0 figures come from run T12: the trial build of release 1.0 (R11's
 routed database with the ECO of commit 8f678e5, the ECO that R12 ran,
 through final, GDS, views and sign-off), whose sign-off report gives R12's
 figures to the last digit and the same ten worst hold paths at FF
@@ -427,7 +507,7 @@ from the mean register arrival, so to balance the pipes against a copy, the
 switch should clock its pipe registers about that mean later than it clocks
 the copy's ``clk`` pin, or clock the copy's pin that much earlier.
 
-.. list-table:: Clock arrival at the block's registers, run R12
+.. list-table:: Clock arrival at the block's registers, run R13
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -436,20 +516,20 @@ the copy's ``clk`` pin, or clock the copy's pin that much earlier.
      - TT
      - FF
    * - Insertion, latest sink
-     - 324.1
-     - 264.5
-     - 232.5
+     - 322.7
+     - 263.1
+     - 231.1
    * - Skew
-     - 78.3
-     - 66.6
-     - 60.6
+     - 77.2
+     - 65.5
+     - 59.5
    * - Mean register arrival
-     - 294.4
-     - 236.8
-     - 205.9
+     - 294.1
+     - 236.5
+     - 205.7
 
 Insertion and skew are from ``scripts/clock_report.tcl`` on the final
-database with its SPEF, without OCV (``runs/r12_release.rst``). The mean
+database with its SPEF, without OCV (``runs/r13_release.rst``). The mean
 arrival is the one that sign-off's port skew check measures on its own
 extraction. ``cfg_clk`` reaches its registers 56.2, 43.2 and 35.9 ps after
 its pin on average (SS, TT, FF, same check), which matters little against
@@ -493,7 +573,7 @@ mW for each 256x128 macro, is the block's share of the chip's budget. The
 switch grid's own drop down to the block's M9 pins adds to it, so the rest
 of the chip budget is what the switch grid may use.
 
-.. list-table:: Static drop, run R12 (full sign-off)
+.. list-table:: Static drop, run R13 (full sign-off)
    :header-rows: 1
    :widths: 30 35 35
 
@@ -501,10 +581,10 @@ of the chip budget is what the switch grid may use.
      - Worst drop
      - Share used of 3%
    * - VDD
-     - 6.31 mV (0.90% of 0.70 V)
+     - 6.32 mV (0.90% of 0.70 V)
      - under a third
    * - VSS
-     - 3.43 mV (0.49%)
+     - 3.44 mV (0.49%)
      - about one sixth
 
 Sign-off computed these at 82.3 mW, the bench workload's power at TT, with
@@ -521,12 +601,12 @@ What the views leave out
   apply again on its pins.
 * Each output arc carries the late delay of the max analysis and, in
   rise-only and fall-only groups, the early delay of the min analysis. On
-  the final database of R12 every port path of the models is within 6.7 ps
-  of the block's own STA at SS (5.0 ps at TT, 5.7 ps at FF) (``scripts/liberty_accuracy.tcl``). The arcs
+  the final database of R13 every port path of the models is within 6.7 ps
+  of the block's own STA at SS (5.0 ps at TT, 5.6 ps at FF) (``scripts/liberty_accuracy.tcl``). The arcs
   assume an ideal edge at the clock pin, which makes the outputs about 4 ps
   early at SS behind the switch's BUFx4.
 * The models carry no power. The block's power is 82.3 mW on the bench
-  workload at TT (R12).
+  workload at TT (R13).
 * Every figure that involves the SRAM macros is an estimate, since their
   Liberty is typical only and the block derates it by 10% at every corner.
   That includes the Liberty models, the drop and the power (whose macro part,

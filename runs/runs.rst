@@ -125,3 +125,12 @@ ps, area is standard cells plus macros.
      - 0
      - 0
      - 30,614
+   * - R13
+     - 9413b5c (release 1.1, 9df9a16)
+     - GDS, full sign-off run (SIGNOFF PASS), release run, flat column timing (PASS); ECO repaired hold at FF to 12 ps with 134 buffers, one round, first attempt
+     - +22.3 (+23.1 routed, before the ECO)
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 30,624
