@@ -134,9 +134,9 @@ judge constraints, taps, macros, supplies and scan chains and not slack. Both
 halves always run to their end, and CI fails if either fails, printing the
 last 60 lines of that half's log. Placement takes 8 threads and each
 sign-off run 4, so at most 12 threads are busy at once. A clean clone of
-commit 2a86b8d with no HOME passed in 349 s beside R13's global route
-(function half 237 s, flow half 346 s); one of 971b776 passed in 338 s on an
-otherwise idle machine.
+commit cb62d14 with no HOME passed in 427 s beside a detailed route at 8
+threads (function half 265 s, flow half 423 s); one of 971b776 passed in
+338 s on an otherwise idle machine.
 
 Each stage reruns only when the content of its inputs changes. `build/`
 holds every result and is never committed.
@@ -207,8 +207,8 @@ Closed:
   against GDS, pin order, timestamp link, routed gap) passing, and the
   integration notes in `doc/integration.rst` with every figure from R13
   (the flat column of release 1.0 from T12).
-- CI in 349 s on a clean clone of commit 2a86b8d with no HOME, beside
-  R13's global route (338 s for 971b776 on an idle machine): the function
+- CI in 427 s on a clean clone of commit cb62d14 with no HOME, beside a
+  detailed route (338 s for 971b776 on an idle machine): the function
   half (`make -k test`) beside the flow half through placement without its
   timing-driven mode.
 - OWN-3: the hash pair is kept. A pair that reaches every slot pair moved
