@@ -411,7 +411,22 @@ order, and a synchronizer pair stays together. From R13's placed database
 It halves the hold buffers (3,100 against 5,853 before the ECO) and saves
 201 um2, but takes 3.8 ps of setup at SS at global route: an SI link adds
 the wire to a flop further along the leaf's group to the QN net that also
-drives the functional path. Its detailed route was stopped after a few
-minutes, to leave the memory to the release run, so its hold on the routed
-wires was not measured. It stays open for a later release, with the setup
-cost to be paid back (for example by ordering each leaf's group by place).
+drives the functional path. Its first detailed route was stopped after a
+few minutes to leave the memory to the release run, and was run again after
+it (8 threads, 2,793 s, 0 violations after the last pass). On the routed
+wires, with the ECO's extraction and before any ECO:
+
+.. code-block:: text
+
+                                         R13 (release 1.1)   trial
+   setup at SS                           +23.1 ps            +11.1 ps
+   hold at SS                            +22.0 ps            +28.7 ps
+   hold at FF                            +0.4 ps             +5.9 ps
+   endpoints under 12 ps at FF           109 (85 SI)         73 (23 SI)
+
+So the leaf order removes most of the chain links from the paths that lose
+hold in routing (hold at FF falls 8.7 ps from global route instead of
+14.2 ps), but the routed setup at SS falls to +11.1 ps, 12 ps below R13's.
+It stays open for a later release, with that setup loss to be found and paid
+back first (for example by ordering each leaf's group by place, or by taking
+the chain off the QN net that drives the functional path).

@@ -43,8 +43,8 @@ FF (`doc/integration.rst`, Flat timing of a column).
 What stays open is listed under Status below: three mutants that a bench run
 cannot reach, figures that rest on estimates (the SRAM macros' Liberty is
 typical only, LVS traces metal without a device deck), and scan chains in
-clock-leaf order, which halved the hold buffers before the ECO in a trial
-and cost setup at global route.
+clock-leaf order, which in a trial halved the hold buffers and kept more
+hold through routing, but cost 12 ps of routed setup at SS.
 
 ## Targets and results
 
@@ -230,9 +230,10 @@ Open:
   flop-to-flop chain links join flops on different clock leaves, and 4,041
   hold buffers sit on chain links. A trial that reordered each chain by leaf
   after the tree cut those links from 4,355 to 661 and the hold buffers
-  before the ECO from 5,853 to 3,100, but took 3.8 ps of setup at SS at
-  global route; its routed hold was not measured (`runs/r13_release.rst`).
-  It is not in release 1.1.
+  before the ECO from 5,853 to 3,100, and kept +5.9 ps of hold at FF on the
+  routed wires before any ECO (R13: +0.4 ps), but its routed setup at SS
+  fell to +11.1 ps (R13: +23.1 ps) (`runs/r13_release.rst`). It is not in
+  release 1.1.
 - The flat column timing models the switch's clock feed (a BUFx12 and
   wires, described in `doc/integration.rst`) and the timestamp link; it does
   not model a switch SDC with other uncertainty or derates, or crosstalk
