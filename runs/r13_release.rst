@@ -428,5 +428,5 @@ So the leaf order removes most of the chain links from the paths that lose
 hold in routing (hold at FF falls 8.7 ps from global route instead of
 14.2 ps), but the routed setup at SS falls to +11.1 ps, 12 ps below R13's.
 It stays open for a later release, with that setup loss to be found and paid
-back first (for example by ordering each leaf's group by place, or by taking
-the chain off the QN net that drives the functional path).
+back first (for example by ordering each leaf's group by place, so that no
+link reaches far across its leaf).
