@@ -8,7 +8,7 @@ PD_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 cts: place
 	$(PD_STAGE) cts $(PD_DIR)/4_cts.odb \
-	    $(PD_DIR)/3_place.odb $(PD_SDC) $(PD_SETTINGS) $(PD_CORNERS) flow/scripts/cts.tcl -- \
+	    $(PD_DIR)/3_place.odb $(PD_SDC) $(PD_SETTINGS) $(PD_CORNERS) flow/scripts/chain_order.tcl flow/scripts/cts.tcl -- \
 	    $(PD_OPENROAD) flow/scripts/cts.tcl
 
 grt: cts

@@ -408,6 +408,10 @@ foreach inst $macros {
         [expr {$register_arrival - $macro_arrival}]]
 }
 
+# Scan chains in clock-leaf order
+source flow/scripts/chain_order.tcl
+detailed_placement
+
 # Constraints after the tree
 # Port budgets count from the registers' mean clock arrival, which the SDC
 # measures once the tree is marked as built.
