@@ -49,6 +49,7 @@ signoff: gds views
 	signoff run $(CONFIG) -j 8 $(SIGNOFF_ARGS) --out build/signoff/prion_agg || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory clock_report || failed="$$failed clock_report"; \
 	$(MAKE) --no-print-directory vt_share || failed="$$failed vt_share"; \
+	$(MAKE) --no-print-directory chain-leaves || failed="$$failed chain-leaves"; \
 	$(MAKE) --no-print-directory scan-sim SCAN_DB=build/pd/6_final.odb SCAN_BUILD=build/scan/final \
 		|| failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory fourstate || failed="$$failed fourstate"; \

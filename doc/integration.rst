@@ -52,11 +52,13 @@ them, and collects them in ``build/handoff/``. Nothing in it is committed.
    * - ``prion_agg_func.sdc``, ``prion_agg_shift.sdc``
      - The block's constraints in each mode, written out on the final
        database (see below)
+   * - ``prion_agg.scan``
+     - Scan chains in shift order, for test generation (see Scan chain view)
    * - ``MANIFEST``
      - Run name, commit and whether the tree had uncommitted changes, the
        database's checksum, and the sha256 and source of every file
    * - ``checks/``
-     - Logs of the four checks below
+     - Logs of the five checks below
 
 Our SDC counts each port budget from the mean clock arrival at the
 registers, which a helper of the sign-off command finds on the routed block.
@@ -79,12 +81,15 @@ checks fails:
 * ``scripts/column_route.tcl`` stacks two copies of the LEF with a 10.8 um
   gap and routes the register, scan and timestamp wires of that gap in
   OpenROAD. It fails on any unrouted net or router violation.
+* ``scripts/scan_view_check.py`` holds the scan chain view to the final
+  netlist and to the chain list that ``make scan-sim`` shifts (below).
 
 Each has a selftest in ``make own-selftests`` that feeds it a bad input: a
 LEF with ``ts_in[5]`` moved by one M5 track, a LEF with an M9 obstruction
 over the supply pins, a pin order with two pins swapped, an SS model without
 the arcs of ``ts_in[7]``, a LEF with ``reg_req`` moved 1 um under the
-obstruction, and a view set without its FF model.
+obstruction, a view set without its FF model, and a scan chain view with
+two flops of one chain swapped.
 
 Outline and pins
 ----------------
@@ -590,6 +595,76 @@ of the chip budget is what the switch grid may use.
 Sign-off computed these at 82.3 mW, the bench workload's power at TT, with
 an ideal supply on each of the 27 M9 straps of each net. Each copy draws
 about 117 mA, about 4.3 mA per strap, and the 32 copies about 3.8 A.
+
+Scan chain view
+---------------
+
+The block has 16 scan chains. Chains 0 to 14 shift on ``clk`` and chain 15
+on ``cfg_clk``, and ``scan_en`` is the only test control. Every flop is an
+ASAP7 scan flop that takes its scan input on SI and passes its QN to the
+next flop, so the sense of the shifted data flips at each flop. Each
+``scan_out`` is driven by an AND gate of the last flop and ``scan_en``,
+which holds the pin low in functional mode.
+
+``prion_agg.scan`` is traced from the final database by the same script
+that writes the chain list for ``make scan-sim``. It is plain text with one
+item a line. A header comes first, then a block per chain from ``chain``
+to ``end``, and lines that start with ``#`` are comments.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Line
+     - Meaning
+   * - ``design prion_agg``
+     - Module name in the netlist
+   * - ``scan_enable scan_en high``
+     - Scan enable port and its active level
+   * - ``shift_clock <clock> <period> ps``
+     - Each shift clock and its period in the shift mode constraints
+   * - ``chains 16``
+     - Number of chain blocks that follow
+   * - ``chain <n>``
+     - Start of chain *n*
+   * - ``scan_in``, ``scan_out``
+     - The chain's ports (``scan_in[3]``, ``scan_out[3]``)
+   * - ``clock``
+     - Shift clock of the chain
+   * - ``length``
+     - Number of flops
+   * - ``scan_out_phase``
+     - ``same`` when a bit reaches ``scan_out`` as it was driven on
+       ``scan_in``, ``inverted`` when it arrives complemented
+   * - ``out_gate <instance> <cell>``
+     - The AND gate that drives ``scan_out``
+   * - ``flop <position> <phase> <instance>``
+     - One line per flop in shift order, position 1 next to ``scan_in``.
+       The phase tells whether the flop's QN carries the bit driven on
+       ``scan_in`` (``same``) or its complement (``inverted``).
+   * - ``end``
+     - End of the chain
+
+Test generation at the switch reads the chain ends, the clock and the
+length from each block. With ``scan_en`` asserted high, a chain loads one
+bit per rising edge of its clock, so a chain of length *L* takes *L* shift
+cycles to load and unload, and all 16 chains can shift together because
+both clocks have the same shift period. The flop lines give the order in
+which the pattern must be laid out, with position *L* loaded first. The
+phase of each flop tells the tool whether to invert the bit it places
+there, because the value the flop holds is the complement of its QN. The
+expected data at ``scan_out`` is inverted on every chain whose
+``scan_out_phase`` is ``inverted``. Note that ``scan_out`` reads 0 whenever
+``scan_en`` is low, so it can only be strobed while shifting.
+
+``scripts/scan_view_check.py`` traces every chain again in the final
+netlist. It requires each flop's SI to come from the QN of the flop before
+it (or from ``scan_in``) through buffers and inverters only, its CLK from
+the named clock through buffers and clock gates, and its SE from
+``scan_en``. It also checks the phases against the inverters it passed, the
+AND gate at the end, that every scan flop of the netlist is on exactly one
+chain, and that the chain list of ``make scan-sim`` has the same ports,
+clocks, lengths and flop order.
 
 What the views leave out
 ------------------------

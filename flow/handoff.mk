@@ -7,16 +7,18 @@ HANDOFF_LAYER_MAP := $(PD_PLATFORM)/KLayout/asap7.lyt
 HANDOFF_LEF := $(PD_VIEWS)/prion_agg.lef
 HANDOFF_PIN_ORDER := $(PD_VIEWS)/prion_agg.pin_order
 HANDOFF_LIBS := $(foreach corner,SS TT FF,$(PD_VIEWS)/prion_agg_$(corner).lib)
+HANDOFF_SCAN := $(PD_VIEWS)/prion_agg.scan
+HANDOFF_SCAN_CHAINS := build/scan/final/chains.txt
 HANDOFF_SDC_INPUTS := $(PD_DIR)/6_final.odb $(PD_DIR)/6_final.spef $(PD_SETTINGS) $(PD_CORNERS) \
                       flow/scripts/mode_sdc.tcl
 
 OWN_SELFTESTS += lef-gds-compare-selftest pin-order-check-selftest timestamp-path-selftest \
-                 column-route-selftest handoff-selftest flat-column-selftest
+                 column-route-selftest handoff-selftest flat-column-selftest scan-view-check-selftest
 
 .PHONY: flat-column flat-column-inputs flat-column-selftest
 .PHONY: handoff handoff-run-name mode_sdc view-checks lef-gds-compare pin-order-check \
         timestamp-path column-route lef-gds-compare-selftest pin-order-check-selftest \
-        timestamp-path-selftest column-route-selftest handoff-selftest
+        timestamp-path-selftest column-route-selftest handoff-selftest scan-view-check scan-view-check-selftest
 
 # Each mode's SDC as resolved on the final database
 mode_sdc: final
@@ -26,6 +28,14 @@ mode_sdc: final
 	$(PD_STAGE) sdc_shift $(PD_VIEWS)/prion_agg_shift.sdc \
 	    $(HANDOFF_SDC_INPUTS) constraints/prion_agg_shift.sdc -- \
 	    env SDC_MODE=shift $(PD_OPENROAD) flow/scripts/mode_sdc.tcl
+
+# Scan chain view, traced from the final database
+$(HANDOFF_SCAN): $(PD_DIR)/6_final.odb scripts/scan_netlist.tcl constraints/prion_agg_shift.sdc
+	mkdir -p $(HANDOFF_CHECKS)/scan_view $(PD_VIEWS)
+	rm -f $@
+	env SCAN_DB=$(PD_DIR)/6_final.odb SCAN_DIR=$(HANDOFF_CHECKS)/scan_view SCAN_VIEW=$@ \
+	    openroad -no_init -exit -threads 2 scripts/scan_netlist.tcl > $(HANDOFF_CHECKS)/scan_view.log 2>&1 \
+	    || { grep '^ERROR' $(HANDOFF_CHECKS)/scan_view.log; rm -f $@; exit 1; }
 
 # Checks of the views
 lef-gds-compare: gds views
@@ -55,7 +65,15 @@ column-route: views
 	    > $(HANDOFF_CHECKS)/column_route.log 2>&1; \
 	    status=$$?; grep '^column_route' $(HANDOFF_CHECKS)/column_route.log; exit $$status
 
-view-checks: lef-gds-compare pin-order-check timestamp-path column-route
+# Scan chain view against the final netlist and the chain list that scan-sim shifts
+scan-view-check: final $(HANDOFF_SCAN)
+	$(MAKE) --no-print-directory SCAN_DB=$(PD_DIR)/6_final.odb SCAN_BUILD=build/scan/final $(HANDOFF_SCAN_CHAINS)
+	mkdir -p $(HANDOFF_CHECKS)
+	python3 scripts/scan_view_check.py $(HANDOFF_SCAN) $(PD_DIR)/6_final.v $(HANDOFF_SCAN_CHAINS) \
+	    constraints/prion_agg_shift.sdc > $(HANDOFF_CHECKS)/scan_view_check.log 2>&1; \
+	    status=$$?; grep -v ' PASS  chain list PASS$$' $(HANDOFF_CHECKS)/scan_view_check.log; exit $$status
+
+view-checks: lef-gds-compare pin-order-check timestamp-path column-route scan-view-check
 
 # Flat timing of two copies in a column, at SS and FF in func and shift
 # The column's netlist, the gap's parasitics from column-route, and the nets
@@ -118,6 +136,26 @@ pin-order-check-selftest: $(HANDOFF_PIN_ORDER) $(PD_DIR)/6_final.def scripts/pin
 	grep -F 'MISMATCH #S: ts_out[3]' $(HANDOFF_SELFTEST)/swapped.log
 	grep -q '^pin_order_check: FAIL' $(HANDOFF_SELFTEST)/swapped.log
 	@echo "pin-order-check-selftest: two swapped pins were caught"
+
+# Flops 10 and 11 of chain 3 swapped in a copy of the view
+scan-view-check-selftest: $(HANDOFF_SCAN) $(PD_DIR)/6_final.v scripts/scan_view_check.py
+	$(MAKE) --no-print-directory SCAN_DB=$(PD_DIR)/6_final.odb SCAN_BUILD=build/scan/final $(HANDOFF_SCAN_CHAINS)
+	mkdir -p $(HANDOFF_SELFTEST)
+	awk '$$1 == "chain" { chain = $$2 } \
+	     chain == 3 && $$1 == "flop" && ($$2 == 10 || $$2 == 11) { name[$$2] = $$4; line[$$2] = $$0; if ($$2 == 10) next; \
+	         split(line[10], first, " "); print first[1], first[2], first[3], name[11]; print $$1, $$2, $$3, name[10]; swapped++; next } \
+	     { print } \
+	     END { exit swapped != 1 }' \
+	    $(HANDOFF_SCAN) > $(HANDOFF_SELFTEST)/swapped.scan
+	python3 scripts/scan_view_check.py $(HANDOFF_SCAN) $(PD_DIR)/6_final.v $(HANDOFF_SCAN_CHAINS) \
+	    constraints/prion_agg_shift.sdc > $(HANDOFF_SELFTEST)/scan_good.log 2>&1
+	grep -q '^scan_view_check: PASS' $(HANDOFF_SELFTEST)/scan_good.log
+	! python3 scripts/scan_view_check.py $(HANDOFF_SELFTEST)/swapped.scan $(PD_DIR)/6_final.v $(HANDOFF_SCAN_CHAINS) \
+	    constraints/prion_agg_shift.sdc > $(HANDOFF_SELFTEST)/scan_swapped.log 2>&1
+	grep -E '^MISMATCH chain 3 flop 10 .*: SI from ' $(HANDOFF_SELFTEST)/scan_swapped.log
+	grep -E '^MISMATCH chain 3 flop 11: view has .*, scan-sim has ' $(HANDOFF_SELFTEST)/scan_swapped.log
+	grep -q '^scan_view_check: FAIL' $(HANDOFF_SELFTEST)/scan_swapped.log
+	@echo "scan-view-check-selftest: two swapped flops were caught"
 
 # The SS model without the setup and hold arcs of ts_in[7]
 timestamp-path-selftest: $(HANDOFF_LIBS) scripts/timestamp_path.tcl

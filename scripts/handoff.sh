@@ -27,10 +27,12 @@ files=(
     "prion_agg_FF.spef        $pd/6_final.spef"
     "prion_agg_func.sdc       $views/prion_agg_func.sdc"
     "prion_agg_shift.sdc      $views/prion_agg_shift.sdc"
+    "prion_agg.scan           $views/prion_agg.scan"
     "checks/lef_gds_compare.log  $checks/lef_gds_compare.log"
     "checks/pin_order_check.log  $checks/pin_order_check.log"
     "checks/timestamp_path.log   $checks/timestamp_path.log"
     "checks/column_route.log     $checks/column_route.log"
+    "checks/scan_view_check.log  $checks/scan_view_check.log"
 )
 
 missing=0

@@ -168,7 +168,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         if {$clock eq ""} {
             set clock "none"
         }
-        lappend flops [list $name $clock]
+        lappend flops [list $name $clock $inverters]
         dict set clocks $clock 1
         set net [[$target findITerm QN] getNet]
         if {$net eq "NULL"} {
@@ -229,6 +229,81 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
 }
 close $file
+
+# Scan chain view
+# A flop's phase says whether its QN carries the bit shifted in at scan_in or
+# its complement. The flop itself counts, so the first flop is inverted.
+proc out_gate {net} {
+    for {set depth 0} {$depth < 100} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master_name [master_of $inst]
+        if {[string match AND2* $master_name]} {
+            return $inst
+        }
+        if {![regexp {^(BUF|HB)} $master_name]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+proc phase {inversions} {
+    return [expr {$inversions % 2 ? "inverted" : "same"}]
+}
+
+if {[info exists ::env(SCAN_VIEW)]} {
+    set shift_sdc [expr {[info exists ::env(SCAN_SHIFT_SDC)] ? $::env(SCAN_SHIFT_SDC) : "constraints/prion_agg_shift.sdc"}]
+    set file [open $shift_sdc]
+    set periods [dict create]
+    foreach {line clock period} [regexp -all -inline -line {^create_clock -name (\S+) -period (\S+)} [read $file]] {
+        dict set periods $clock $period
+    }
+    close $file
+
+    set lines [list \
+        "# prion_agg scan chains, traced from $database_file" \
+        "# Format and use: integration notes, Scan chain view" \
+        "design prion_agg" \
+        "scan_enable scan_en high"]
+    foreach clock {clk cfg_clk} {
+        if {![dict exists $periods $clock]} {
+            puts "ERROR: $shift_sdc creates no clock $clock"
+            exit 1
+        }
+        lappend lines "shift_clock $clock [dict get $periods $clock] ps"
+    }
+    lappend lines "chains $chain_count"
+
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        lassign [lindex $chains $chain] scan_in scan_out clock inverters flops
+        set gate [out_gate [[$block findBTerm $scan_out] getNet]]
+        if {$gate eq ""} {
+            puts "ERROR: chain $chain: no AND gate drives $scan_out"
+            exit 1
+        }
+        lappend lines "" "chain $chain" "scan_in $scan_in" "scan_out $scan_out" "clock $clock" \
+            "length [llength $flops]" "scan_out_phase [phase [expr {[llength $flops] + $inverters}]]" \
+            "out_gate [string map {\\ {}} [$gate getName]] [master_of $gate]"
+        set position 0
+        foreach flop $flops {
+            incr position
+            lassign $flop name flop_clock path_inverters
+            lappend lines "flop $position [phase [expr {$position + $path_inverters}]] [string map {\\ {}} $name]"
+        }
+        lappend lines "end"
+    }
+
+    file mkdir [file dirname $::env(SCAN_VIEW)]
+    set file [open $::env(SCAN_VIEW) w]
+    puts $file [join $lines "\n"]
+    close $file
+    puts "Wrote $::env(SCAN_VIEW)"
+}
 
 # Netlist
 # Taps and fill have no function and no simulation model.

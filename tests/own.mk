@@ -9,14 +9,18 @@ LIBERTY_VIEWS ?= build/views
 LIBERTY_MODELS := $(foreach corner,SS TT FF,$(LIBERTY_VIEWS)/prion_agg_$(corner).lib $(LIBERTY_VIEWS)/prion_agg_$(corner).sdc)
 LIBERTY_ENV = LIBERTY_DB=$(LIBERTY_DB) LIBERTY_SPEF=$(LIBERTY_SPEF)
 OWN_SELFTESTS := scan-sim-selftest fourstate-selftest clock-report-selftest vt-share-selftest \
-                 check-floorplan-selftest liberty-accuracy-selftest
+                 check-floorplan-selftest liberty-accuracy-selftest chain-leaves-selftest
 
 .PHONY: liberty-accuracy liberty-accuracy-selftest clock-report-selftest vt-share-selftest \
-        check-floorplan-selftest own-selftests
+        check-floorplan-selftest own-selftests chain-leaves chain-leaves-selftest
 
 # Liberty models against the routed block at SS, TT and FF
 liberty-accuracy: $(LIBERTY_DB) $(LIBERTY_SPEF) $(LIBERTY_MODELS) scripts/liberty_accuracy.tcl
 	env $(LIBERTY_ENV) LIBERTY_VIEWS=$(LIBERTY_VIEWS) openroad -no_init -exit scripts/liberty_accuracy.tcl
+
+# Scan chain links across clock leaves on the final database
+chain-leaves: final
+	openroad -no_init -exit -threads 2 scripts/chain_leaves.tcl
 
 # Every selftest runs, and the target fails at the end if any of them failed.
 own-selftests:
@@ -49,6 +53,16 @@ vt-share-selftest: $(OWN_PLACED) scripts/vt_share.tcl tests/cases/all_slvt.tcl
 	grep -E '^slvt_share_pct 100.0 ' $(OWN_BUILD)/vt_share/all_slvt.log
 	grep -q '^vt_share: FAIL' $(OWN_BUILD)/vt_share/all_slvt.log
 	rm -f $(OWN_BUILD)/vt_share/all_slvt.odb
+
+# The placement still has the synthesis chain order, with about a fifth of
+# its links across the clock nets of the clock gates.
+chain-leaves-selftest: $(OWN_PLACED) scripts/chain_leaves.tcl
+	mkdir -p $(OWN_BUILD)/chain_leaves
+	! env LEAVES_DB=$(OWN_PLACED) openroad -no_init -exit -threads 2 scripts/chain_leaves.tcl \
+		> $(OWN_BUILD)/chain_leaves/placed.log 2>&1
+	grep -E '^across_leaves_pct ' $(OWN_BUILD)/chain_leaves/placed.log
+	grep -q '^chain_leaves: FAIL' $(OWN_BUILD)/chain_leaves/placed.log
+	! grep -q '^ERROR' $(OWN_BUILD)/chain_leaves/placed.log
 
 # Synthesized cell area doubled, so the starting utilization is far above 53%
 check-floorplan-selftest: $(OWN_PLACED) scripts/check_floorplan.tcl tests/cases/inflated_area.tcl
