@@ -380,3 +380,48 @@ while {$again} {
 }
 puts [format "chains: links across clock leaves %d before, %d after; flop to flop wire %.0f um before, %.0f um after; %d buffers without loads removed" \
     $total_before $total_after $wire_before $wire_after $removed]
+
+# Scan branches of critical registers
+# Hold repair pads a short scan link by a buffer at its driving pin, and the
+# functional loads of the same QN net then sit behind that buffer (R14: 31 ps
+# on the bypass flag's paths). A register whose QN is less than 100 ps from
+# the setup bar at SS after the tree drives its scan link through a BUFx2 of
+# its own, so that the padding lands on the scan branch only.
+set branch_slack_ps 100.0
+set branch_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set sta_cell [dict create]
+foreach cell [all_registers -cells] {
+    dict set sta_cell [[sta::sta_to_db_inst $cell] getName] $cell
+}
+set_case_analysis 0 [get_ports scan_en]
+set branches 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set order [lindex $new_chains $chain]
+    for {set index 0} {$index < [llength $order]} {incr index} {
+        set inst [lindex $order $index]
+        set name [$inst getName]
+        if {[string match *stage_first* $name] || ![dict exists $sta_cell $name]} {
+            continue
+        }
+        set slack [get_property [get_pins "[get_full_name [dict get $sta_cell $name]]/QN"] slack_max]
+        if {![string is double -strict $slack] || $slack >= $branch_slack_ps} {
+            continue
+        }
+        if {$index + 1 < [llength $order]} {
+            set scan_load [[lindex $order [expr {$index + 1}]] findITerm SI]
+        } else {
+            set scan_load [[$block findInst "scan_out${chain}_gate"] findITerm A]
+        }
+        set branch_net [odb::dbNet_create $block "scan_branch_${branches}_net"]
+        set buffer [odb::dbInst_create $block $branch_master "scan_branch_${branches}"]
+        [$buffer findITerm A] connect [[$inst findITerm QN] getNet]
+        [$buffer findITerm Y] connect $branch_net
+        $scan_load disconnect
+        $scan_load connect $branch_net
+        $buffer setLocation {*}[$inst getLocation]
+        $buffer setPlacementStatus PLACED
+        incr branches
+    }
+}
+unset_case_analysis [get_ports scan_en]
+puts "chains: $branches registers under $branch_slack_ps ps of setup slack at SS drive their scan link through a buffer"
