@@ -134,3 +134,30 @@ ps, area is standard cells plus macros.
      - 0
      - 0
      - 30,624
+   * - B14
+     - 9b8f2d4 (release 1.1's flow, on R14's placement, 4 threads)
+     - global route, as a reference for R14 and T14 (R13's figures to the digit)
+     - +34.0 (GRT)
+     - 0
+     - +14.6 (FF, GRT)
+     - 0
+     - not routed
+     - 30,612 (GRT)
+   * - T14
+     - f41e4f1 with ``scripts/chain_order_trial.tcl`` of 7a87007 in place of the chain order (4 threads)
+     - global route; release 1.1's chain-order trial rebuilt, 661 links across leaves
+     - +31.2 (GRT)
+     - 0
+     - +14.5 (FF, GRT)
+     - 0
+     - not routed
+     - 30,419 (GRT)
+   * - R14
+     - f41e4f1 (chain order, attempt 1)
+     - detailed route (0 violations); missed the gate at global route (+32.0 ps), ECO stopped unfinished; 376 links across leaves after the tree
+     - +16.0 (GRT)
+     - 0
+     - +13.8 (FF, GRT)
+     - 0
+     - 0 (route)
+     - 30,398 (GRT)

@@ -23,8 +23,11 @@ Release 1.1 is commit 9df9a16 (tag `v1.1`): commit 9413b5c, from which R13
 was built, with later changes that touch no stage input (the flat column
 scripts, their selftest, records and documents) and the figures that R13
 wrote to `runs/signoff.csv`. Release 1.0 is commit b3b063d (tag `v1.0`, run
-R12) and stays buildable from it. Later commits change only run records,
-this README and the documents (`git diff --stat 9df9a16` lists them).
+R12) and stays buildable from it. Release 1.1 is built from its tag.
+From commit f41e4f1 on, the tree stage reorders the scan chains for
+release 1.2 (issue 20), so a build of the present main is not the signed-off
+design and has not been signed off. Its first attempt (R14) missed the setup
+figure at global route (`runs/r14_chain_order.rst`).
 
 What changed from 1.0, and why: the block now keeps at least 6 ps of hold
 slack at FF on its own (`doc/spec.rst`, Hold margin), since the switch may
@@ -42,9 +45,9 @@ FF (`doc/integration.rst`, Flat timing of a column).
 
 What stays open is listed under Status below: three mutants that a bench run
 cannot reach, figures that rest on estimates (the SRAM macros' Liberty is
-typical only, LVS traces metal without a device deck), and scan chains in
-clock-leaf order, which in a trial halved the hold buffers and kept more
-hold through routing, but cost 12 ps of routed setup at SS.
+typical only, LVS traces metal without a device deck), and release 1.2,
+whose scan chain order in clock-leaf order halves the hold buffers but has
+not yet kept the setup at SS through global route.
 
 ## Targets and results
 
@@ -122,7 +125,7 @@ numpy, and rumur for `make model`.
 | `make signoff` | the whole flow to GDS and views, the full sign-off run and our own target scripts with their selftests (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make own-selftests` | each own target script on a bad input, which it must fail |
 | `make flat-column` | flat timing of two copies in a column against the block alone, at SS and FF in both modes |
-| `make handoff RUN=R13` | the hand-off views of the final database (GDS, LEF, pin order, Liberty, netlist, SPEF, SDC of each mode) in `build/handoff/`, checked, with a manifest |
+| `make handoff RUN=R13` | the hand-off views of the final database (GDS, LEF, pin order, Liberty, netlist, SPEF, SDC of each mode, scan chain view) in `build/handoff/`, checked, with a manifest |
 
 CI runs `.ci/run` on a clean checkout. After the packages it starts two
 halves side by side, each with its own log in `build/ci/`. The function half
@@ -226,14 +229,29 @@ Open:
   (their Liberty is typical only, derated by 10%), including the Liberty
   models, power and IR drop; LVS traces the GDS's metal to the cells' pins,
   since ASAP7 has no device deck here; the fakeram macros have no layout.
-- Scan chains in clock-leaf order. 4,441 of release 1.0's 11,605
-  flop-to-flop chain links join flops on different clock leaves, and 4,041
-  hold buffers sit on chain links. A trial that reordered each chain by leaf
-  after the tree cut those links from 4,355 to 661 and the hold buffers
-  before the ECO from 5,853 to 3,100, and kept +5.9 ps of hold at FF on the
-  routed wires before any ECO (R13: +0.4 ps), but its routed setup at SS
-  fell to +11.1 ps (R13: +23.1 ps) (`runs/r13_release.rst`). It is not in
-  release 1.1.
+- Release 1.2, scan chains in clock-leaf order (issue 20). About 38% of
+  release 1.1's chain links join flops on different clock leaves, and most
+  of its 5,987 hold buffers sit on chain links. The chain order after the
+  tree (`flow/scripts/chain_order.tcl`) cuts the links across leaves from
+  4,355 to 376 and the hold buffers before the ECO from 5,853 to 2,918, and
+  gives +31.4 ps of setup at SS after the tree (R13: +27.3 ps). But in R14
+  its setup at SS at global route is +16.0 ps, short of the +32.0 ps gate
+  for routing, because global route's hold repair put a buffer at the QN pin
+  of the bypass flag, in front of its critical functional loads. Release
+  1.1's trial, rebuilt as `scripts/chain_order_trial.tcl`, lost its setup
+  at the tree instead (9.2 ps on the bypass flag's paths, from a 22 um scan
+  link on the same QN net). Both readings are in `runs/r14_chain_order.rst`.
+  The fix that follows, a buffer of their own for the scan link of
+  registers near the setup bar, is not yet in the flow: its first version
+  (commit 187ff8c) read the slack before the clocks were propagated, found
+  no register, and was taken out again. No release 1.2 build,
+  `make signoff` or release run exists yet, so none of the issue's figures
+  at sign-off is measured.
+- The scan chain view (`build/views/prion_agg.scan`, written and checked by
+  `make handoff`, described in `doc/integration.rst`) and the count of
+  links across leaves (`make chain-leaves`, in `make signoff`, limit 10%)
+  have run on R14's global-routed database only (4.6%, PASS) and on the
+  placement (selftest, FAIL as intended), not yet on a final database.
 - The flat column timing models the switch's clock feed (a BUFx12 and
   wires, described in `doc/integration.rst`) and the timestamp link; it does
   not model a switch SDC with other uncertainty or derates, or crosstalk
