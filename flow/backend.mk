@@ -8,12 +8,12 @@ PD_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 cts: place
 	$(PD_STAGE) cts $(PD_DIR)/4_cts.odb \
-	    $(PD_DIR)/3_place.odb $(PD_SDC) $(PD_SETTINGS) $(PD_CORNERS) flow/scripts/chain_order.tcl flow/scripts/cts.tcl -- \
+	    $(PD_DIR)/3_place.odb $(PD_SDC) $(PD_SETTINGS) $(PD_CORNERS) flow/scripts/chain_order.tcl flow/scripts/scan_branches.tcl flow/scripts/hold_guard.tcl flow/scripts/cts.tcl -- \
 	    $(PD_OPENROAD) flow/scripts/cts.tcl
 
 grt: cts
 	$(PD_STAGE) grt $(PD_DIR)/5_1_grt.odb \
-	    $(PD_DIR)/4_cts.odb $(PD_SDC) $(PD_SETTINGS) $(PD_CORNERS) flow/scripts/clock_leaves.tcl flow/scripts/port_buffers.tcl flow/scripts/global_route.tcl -- \
+	    $(PD_DIR)/4_cts.odb $(PD_SDC) $(PD_SETTINGS) $(PD_CORNERS) flow/scripts/clock_leaves.tcl flow/scripts/port_buffers.tcl flow/scripts/hold_guard.tcl flow/scripts/global_route.tcl -- \
 	    $(PD_OPENROAD) flow/scripts/global_route.tcl
 
 route: grt
@@ -24,7 +24,7 @@ route: grt
 # The last timing misses are repaired on the routed database.
 eco: route
 	$(PD_STAGE) eco $(PD_DIR)/5_3_eco.odb \
-	    $(PD_DIR)/5_2_route.odb $(PD_SDC) $(PD_SETTINGS) $(PD_CORNERS) flow/scripts/extract.tcl flow/scripts/port_buffers.tcl flow/scripts/clock_pin_slew.tcl flow/scripts/eco.tcl flow/scripts/eco.sh -- \
+	    $(PD_DIR)/5_2_route.odb $(PD_SDC) $(PD_SETTINGS) $(PD_CORNERS) flow/scripts/extract.tcl flow/scripts/port_buffers.tcl flow/scripts/clock_pin_slew.tcl flow/scripts/hold_guard.tcl flow/scripts/eco.tcl flow/scripts/eco.sh -- \
 	    flow/scripts/eco.sh $(PD_OPENROAD) flow/scripts/eco.tcl
 
 final: eco

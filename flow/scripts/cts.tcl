@@ -422,6 +422,11 @@ estimate_parasitics -placement
 report_clock_latency -scenes slow
 report_corner_slack cts_before_repair
 
+# Scan branches of registers near the setup bar
+source flow/scripts/scan_branches.tcl
+detailed_placement
+estimate_parasitics -placement
+
 # Timing repair
 # Setup is repaired in functional mode and hold with scan_en free, as the
 # reports take them. Hold gets a 10 ps margin, since hold inside the block
@@ -429,8 +434,11 @@ report_corner_slack cts_before_repair
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -verbose
 unset_case_analysis [get_ports scan_en]
+source flow/scripts/hold_guard.tcl
+hold_guard_on
 repair_timing -hold -hold_margin 10 -verbose
 repair_input_hold -hold_margin 10
+hold_guard_off
 
 # Placement
 detailed_placement

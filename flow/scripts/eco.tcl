@@ -154,8 +154,11 @@ if {$repair} {
     set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal -verbose
     unset_case_analysis [get_ports scan_en]
+    source flow/scripts/hold_guard.tcl
+    hold_guard_on
     repair_timing -hold -hold_margin $hold_repair_margin_ps -skip_pin_swap -skip_buffer_removal -verbose
     repair_input_hold -hold_margin $hold_repair_margin_ps -skip_pin_swap -skip_buffer_removal
+    hold_guard_off
     report_corner_slack eco_repaired_estimate
 }
 

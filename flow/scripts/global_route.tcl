@@ -104,8 +104,11 @@ unset_case_analysis [get_ports scan_en]
 # endpoints under it at FF on R09's tree, most of them direct scan-in
 # connections, and had put in 4,215 buffers (+1.0% area) when it was stopped
 # unfinished.
+source flow/scripts/hold_guard.tcl
+hold_guard_on
 repair_timing -hold -hold_margin 15 -verbose
 repair_input_hold -hold_margin 15
+hold_guard_off
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/pd/reports/5_1_grt_repair_timing.rpt
