@@ -90,12 +90,18 @@ global_route -end_incremental -congestion_report_file build/pd/reports/5_1_grt_r
 
 estimate_parasitics -global_routing
 
-# Setup is repaired with a 30 ps margin. In R06 the endpoints within 30 ps
+# Setup is repaired with a 35 ps margin. In R06 the endpoints within 30 ps
 # of failing on global routes lost 19 ps on average (8 ps standard
 # deviation) to detailed routing: long nets came out up to 60% above their
-# estimated capacitance, while the clock arrivals moved together.
+# estimated capacitance, while the clock arrivals moved together. Release
+# 1.2 routes only from +32.0 ps at SS after this stage's hold repair. With
+# a 30 ps margin the repair ended 0 to 4 ps above it (R13 +34.0 ps; release
+# 1.2's attempt 2 +31.9 ps before and +30.9 ps after hold repair, with the
+# bypass flags' paths to the lanes' operand registers worst), so the
+# margin is raised by that gate's 2 ps, the hold repair's 1 ps and 2 ps for
+# the repair's own spread.
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 30 -verbose
+repair_timing -setup -setup_margin 35 -verbose
 unset_case_analysis [get_ports scan_en]
 # Hold is repaired with a 15 ps margin. Detailed routing took 11.4 ps of
 # hold at FF in R08 and R09 (+8.5 ps on global routes after a 10 ps repair,
