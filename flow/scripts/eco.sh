@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ECO stage with restarts after DRT-1231, and a second round when hold at FF
-# is under the target.
+# or setup at SS is under its target.
 # Usage: flow/scripts/eco.sh OPENROAD-COMMAND...
 # The router can stop with DRT-1231 (a pin without an access point) on a net
 # that the repair did not touch, and a detailed_route run again in the same
@@ -9,8 +9,8 @@
 # attempts go to it in ECO_PINS, and eco.tcl takes up the wires of their
 # nets before routing. At most five attempts a round; a pin that stops the
 # router twice, or any other failure, stops the stage.
-# eco.tcl judges hold at FF on its own extraction after the reroute. When
-# that is under its target, a second round starts from the first round's
+# eco.tcl judges hold at FF and setup at SS on its own extraction after the
+# reroute. When either is under its target, a second round starts from the first round's
 # database (ECO_INPUT). Two rounds at most: the stage then passes with the
 # figure in the log, and sign-off judges.
 set -uo pipefail
@@ -60,13 +60,13 @@ case "$verdict" in
         exit 0
         ;;
     under)
-        echo "ECO: hold at FF under the target after round 1, second round"
+        echo "ECO: hold at FF or setup at SS under its target after round 1, second round"
         mv build/pd/5_3_eco.odb build/pd/5_3_eco_round1.odb
         run_round 2 build/pd/5_3_eco_round1.odb "$@" || exit 1
         exit 0
         ;;
     *)
-        echo "ECO: no hold verdict in the log of round 1"
+        echo "ECO: no verdict in the log of round 1"
         exit 1
         ;;
 esac

@@ -121,6 +121,21 @@ set port_buffers [buffer_output_ports $block ECO]
 set hold_target_ps 6.0
 set hold_repair_margin_ps 12.0
 
+# Setup target
+# Release 1.2 asks for at least +20 ps of setup at SS at sign-off. In its
+# routed database before the ECO (R15's first ECO) setup at SS was +18.3 ps,
+# down from +36.0 ps at global route, all four endpoints under 25 ps
+# launched by u_acc_a1/bypass: an AO21x1 in u_acc_a1 and an AO22x1 in
+# u_lanes drive 14.6 and 11.9 fF of routed wire into the lanes (160 and
+# 134 ps of slew, 75 and 100 ps of delay). The ECO therefore repairs
+# whenever setup at SS is under setup_target_ps, and repairs to
+# setup_repair_margin_ps, 5 ps more, for the reroute of the repaired nets
+# and their neighbours (R13's reroute moved untouched endpoints by up to
+# 4 ps). The ECO's extraction read setup at SS as sign-off did in R13
+# (+22.3 ps both).
+set setup_target_ps 20.0
+set setup_repair_margin_ps 25.0
+
 # Need for a repair
 # Each reroute of the routed block risks DRT-1231 and changes nets that the
 # repair left alone, so the ECO repairs only when the routed database misses
@@ -134,7 +149,7 @@ set hold_slow_worst [expr {[sta::worst_slack_scene [sta::find_scene slow] min] *
 set hold_fast_worst [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12}]
 set slew_violations [sta::max_slew_violation_count]
 set cap_violations [sta::max_capacitance_violation_count]
-set repair [expr {$setup_worst < 0 || $hold_slow_worst < 0 || $hold_fast_worst < $hold_target_ps ||
+set repair [expr {$setup_worst < $setup_target_ps || $hold_slow_worst < 0 || $hold_fast_worst < $hold_target_ps ||
                   $slew_violations > 0 || $cap_violations > 0}]
 puts [format "ECO round %d: routed setup %.1f ps, hold %.1f ps at SS and %.1f ps at FF (target %.1f), %d slew and %d capacitance violations, %d clock leaves over %.0f ps at TT, repair %s" \
     $eco_round $setup_worst $hold_slow_worst $hold_fast_worst $hold_target_ps $slew_violations $cap_violations \
@@ -152,7 +167,7 @@ puts [format "ECO round %d: routed setup %.1f ps, hold %.1f ps at SS and %.1f ps
 if {$repair} {
     repair_design -slew_margin 15 -cap_margin 15
     set_case_analysis 0 [get_ports scan_en]
-    repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal -verbose
+    repair_timing -setup -setup_margin $setup_repair_margin_ps -skip_pin_swap -skip_buffer_removal -verbose
     unset_case_analysis [get_ports scan_en]
     source flow/scripts/hold_guard.tcl
     hold_guard_on
@@ -401,8 +416,12 @@ read_spef -corner fast build/pd/5_3_eco.spef
 report_corner_slack eco
 # Judged on this extraction: flow/scripts/eco.sh reads this line.
 set hold_fast_after [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12}]
-puts [format "ECO round %d: hold at FF %.1f ps after the reroute, target %.1f ps: %s" \
-    $eco_round $hold_fast_after $hold_target_ps [expr {$hold_fast_after >= $hold_target_ps ? "met" : "under"}]]
+set_case_analysis 0 [get_ports scan_en]
+set setup_after [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
+unset_case_analysis [get_ports scan_en]
+puts [format "ECO round %d: hold at FF %.1f ps and setup at SS %.1f ps after the reroute, target %.1f ps and %.1f ps: %s" \
+    $eco_round $hold_fast_after $setup_after $hold_target_ps $setup_target_ps \
+    [expr {$hold_fast_after >= $hold_target_ps && $setup_after >= $setup_target_ps ? "met" : "under"}]]
 report_worst_paths
 # Slew and capacitance on the extracted result, for the log; sign-off judges.
 report_check_types -max_slew -max_capacitance -violators -digits 1
