@@ -161,3 +161,21 @@ ps, area is standard cells plus macros.
      - 0
      - 0 (route)
      - 30,398 (GRT)
+   * - A15
+     - 2600195 (chain order, attempt 2: scan branches and hold guard)
+     - global route; missed the gate (+32.0 ps) by 1.1 ps, not routed (``runs/r15_release.rst``)
+     - +30.9 (GRT)
+     - 0
+     - +14.3 (FF, GRT)
+     - 0
+     - not routed
+     - 30,390 (GRT)
+   * - R15
+     - 2600195 to placement and tree, 2df53a9 global route and detailed route, ec0abea ECO to sign-off (chain order, attempt 3)
+     - sign-off: SIGNOFF PASS, but ``make signoff`` fails on clock skew at SS (81.7 ps, limit 80); 4.6% of chain links across leaves, 2,936 hold buffers (``runs/r15_release.rst``)
+     - +35.3
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 30,400

@@ -26,8 +26,14 @@ wrote to `runs/signoff.csv`. Release 1.0 is commit b3b063d (tag `v1.0`, run
 R12) and stays buildable from it. Release 1.1 is built from its tag.
 From commit f41e4f1 on, the tree stage reorders the scan chains for
 release 1.2 (issue 20), so a build of the present main is not the signed-off
-design and has not been signed off. Its first attempt (R14) missed the setup
-figure at global route (`runs/r14_chain_order.rst`).
+design. Its run R15 (`runs/r15_release.rst`; commits 2600195 to ec0abea)
+gives SIGNOFF PASS from the sign-off command in both modes, with 4.6% of
+chain links across clock leaves (1.1: about 38%), 2,936 hold buffers
+(1.1: 5,987), 75,176 cells (1.1: 78,230), 82.107 mW at TT (1.1: 82.335 mW),
+setup at SS +35.3 ps and hold at FF +10.1 ps. But its clock skew at SS is
+81.7 ps by `scripts/clock_report.tcl`, over the requirements' 80 ps, so
+`make signoff` fails and release 1.2 is not made. `runs/signoff.csv` on
+main holds R15's sign-off figures; release 1.1's are at tag `v1.1`.
 
 What changed from 1.0, and why: the block now keeps at least 6 ps of hold
 slack at FF on its own (`doc/spec.rst`, Hold margin), since the switch may
@@ -46,8 +52,9 @@ FF (`doc/integration.rst`, Flat timing of a column).
 What stays open is listed under Status below: three mutants that a bench run
 cannot reach, figures that rest on estimates (the SRAM macros' Liberty is
 typical only, LVS traces metal without a device deck), and release 1.2,
-whose scan chain order in clock-leaf order halves the hold buffers but has
-not yet kept the setup at SS through global route.
+whose scan chain order in clock-leaf order halves the hold buffers and
+keeps the setup at SS (R15: +35.3 ps) but misses the clock skew at SS by
+1.7 ps.
 
 ## Targets and results
 
@@ -139,7 +146,8 @@ last 60 lines of that half's log. Placement takes 8 threads and each
 sign-off run 4, so at most 12 threads are busy at once. A clean clone of
 commit cb62d14 with no HOME passed in 427 s beside a detailed route at 8
 threads (function half 265 s, flow half 423 s); one of 971b776 passed in
-338 s on an otherwise idle machine.
+338 s on an otherwise idle machine, and one of ec0abea in 448 s beside
+R15's own target scripts (function half 305 s, flow half 448 s).
 
 Each stage reruns only when the content of its inputs changes. `build/`
 holds every result and is never committed.
@@ -229,29 +237,35 @@ Open:
   (their Liberty is typical only, derated by 10%), including the Liberty
   models, power and IR drop; LVS traces the GDS's metal to the cells' pins,
   since ASAP7 has no device deck here; the fakeram macros have no layout.
-- Release 1.2, scan chains in clock-leaf order (issue 20). About 38% of
-  release 1.1's chain links join flops on different clock leaves, and most
-  of its 5,987 hold buffers sit on chain links. The chain order after the
-  tree (`flow/scripts/chain_order.tcl`) cuts the links across leaves from
-  4,355 to 376 and the hold buffers before the ECO from 5,853 to 2,918, and
-  gives +31.4 ps of setup at SS after the tree (R13: +27.3 ps). But in R14
-  its setup at SS at global route is +16.0 ps, short of the +32.0 ps gate
-  for routing, because global route's hold repair put a buffer at the QN pin
-  of the bypass flag, in front of its critical functional loads. Release
-  1.1's trial, rebuilt as `scripts/chain_order_trial.tcl`, lost its setup
-  at the tree instead (9.2 ps on the bypass flag's paths, from a 22 um scan
-  link on the same QN net). Both readings are in `runs/r14_chain_order.rst`.
-  The fix that follows, a buffer of their own for the scan link of
-  registers near the setup bar, is not yet in the flow: its first version
-  (commit 187ff8c) read the slack before the clocks were propagated, found
-  no register, and was taken out again. No release 1.2 build,
-  `make signoff` or release run exists yet, so none of the issue's figures
-  at sign-off is measured.
+- Release 1.2, scan chains in clock-leaf order (issue 20). The tree stage
+  reorders the chains by clock leaf (`flow/scripts/chain_order.tcl`),
+  registers within 100 ps of the setup bar after the tree drive their scan
+  link through a buffer of their own (`flow/scripts/scan_branches.tcl`),
+  and their QN nets are closed to hold repair (`flow/scripts/hold_guard.tcl`),
+  since hold repair pads a failing path at its first driver and moved the
+  bypass flag's functional loads behind a hold buffer in R14. Global route
+  repairs setup with a 35 ps margin and the ECO repairs setup under 20 ps
+  to 25 ps. Attempt 1 (R14) missed the global route gate (+32.0 ps) with
+  +16.0 ps, attempt 2 with +30.9 ps, and attempt 3 (R15) reached +36.0 ps
+  and was routed. R15 reaches every figure of the issue but one: clock skew
+  at SS is 81.7 ps against 80 (R13: 77.2 ps), between the macro
+  `u_acc_a1/u_macro`'s clock pin (248.9 ps) and the write-back registers
+  of `clknet_leaf_11_u_payload/wb_clk` (330.6 ps). The next step is a skew
+  repair in the ECO on the routed wires. No release run, hand-off of R15 or
+  `v1.2` tag exists, and the integration notes and the targets table above
+  still give release 1.1's figures (R13).
+- Item 1 of issue 20 rests on the tree and global route stages: the
+  trial's and R13's routed worst paths, congestion maps and layout pictures
+  were not made (`runs/r14_chain_order.rst`). OpenROAD's congestion heat map
+  is not drawn in a session without a display.
 - The scan chain view (`build/views/prion_agg.scan`, written and checked by
-  `make handoff`, described in `doc/integration.rst`) and the count of
+  `make handoff`, described in `doc/integration.rst`) was written from R15's
+  final database and passed its check against the final netlist and
+  scan-sim's chain list within `make own-selftests` (16 chains, 11,621
+  flops); `make handoff` itself has not run on R15. The count of
   links across leaves (`make chain-leaves`, in `make signoff`, limit 10%)
-  have run on R14's global-routed database only (4.6%, PASS) and on the
-  placement (selftest, FAIL as intended), not yet on a final database.
+  gives 4.6% on R15's final database (PASS) and fails on the placement
+  (selftest, as intended).
 - The flat column timing models the switch's clock feed (a BUFx12 and
   wires, described in `doc/integration.rst`) and the timestamp link; it does
   not model a switch SDC with other uncertainty or derates, or crosstalk
