@@ -266,7 +266,12 @@ routing; the routed spread between ``u_acc_a1``'s pin and that leaf is
 81.7 ps. R13's latest register was at 322.7 ps, so the latest leaf came out
 7.9 ps later in R15, and its macros 3.4 ps later. Why that leaf is later
 than in R13 was not read (R13's build did not survive to compare leaf by
-leaf). The fix that follows is on the routed database, as the clock pin
+leaf). Only one sink lies more than 80 ps before the latest register:
+``u_acc_a1/u_macro`` (248.9 ps against a bound of 330.6 - 80 = 250.6 ps);
+the next macro, ``u_acc_b1``, is at 252.9 ps and the earliest register at
+264.5 ps. So 1.7 ps later on that one macro pin, or as much earlier on the
+write-back leaf, would meet the limit. The fix that follows is on the
+routed database, as the clock pin
 slew fix is: the ECO measures the skew at SS as ``clock_report.tcl`` does
 and, when it is over a bound, splits the latest leaf or slows the earliest
 macro pin buffers (the tree stage already slows an early pin with a

@@ -250,8 +250,11 @@ Open:
   and was routed. R15 reaches every figure of the issue but one: clock skew
   at SS is 81.7 ps against 80 (R13: 77.2 ps), between the macro
   `u_acc_a1/u_macro`'s clock pin (248.9 ps) and the write-back registers
-  of `clknet_leaf_11_u_payload/wb_clk` (330.6 ps). The next step is a skew
-  repair in the ECO on the routed wires. No release run, hand-off of R15 or
+  of `clknet_leaf_11_u_payload/wb_clk` (330.6 ps); that macro pin is the
+  only sink more than 80 ps before the latest register (by 1.7 ps). The
+  next step is a skew repair in the ECO on the routed wires (a slower pin
+  buffer for such a macro, as the tree stage already uses, or a split of
+  the latest leaf), then the release run, `make handoff` and `v1.2`. No release run, hand-off of R15 or
   `v1.2` tag exists, and the integration notes and the targets table above
   still give release 1.1's figures (R13).
 - Item 1 of issue 20 rests on the tree and global route stages: the
