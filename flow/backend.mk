@@ -24,7 +24,7 @@ route: grt
 # The last timing misses are repaired on the routed database.
 eco: route
 	$(PD_STAGE) eco $(PD_DIR)/5_3_eco.odb \
-	    $(PD_DIR)/5_2_route.odb $(PD_SDC) $(PD_SETTINGS) $(PD_CORNERS) flow/scripts/extract.tcl flow/scripts/port_buffers.tcl flow/scripts/clock_pin_slew.tcl flow/scripts/hold_guard.tcl flow/scripts/eco.tcl flow/scripts/eco.sh -- \
+	    $(PD_DIR)/5_2_route.odb $(PD_SDC) $(PD_SETTINGS) $(PD_CORNERS) flow/scripts/extract.tcl flow/scripts/port_buffers.tcl flow/scripts/clock_pin_slew.tcl flow/scripts/macro_clock_skew.tcl flow/scripts/hold_guard.tcl flow/scripts/eco.tcl flow/scripts/eco.sh -- \
 	    flow/scripts/eco.sh $(PD_OPENROAD) flow/scripts/eco.tcl
 
 final: eco

@@ -100,7 +100,48 @@ foreach line [split [read $f] \n] {
 }
 close $f
 
+# Clock skew at SS
+# clock_report.tcl holds skew to 80 ps at every corner. In R15 the routed
+# tree read 81.7 ps at SS, from one macro clock pin (u_acc_a1/u_macro,
+# 248.9 ps) against the write-back leaf of u_payload (330.6 ps); the
+# earliest register was 264.5 ps. A macro pin more than macro_skew_bound_ps
+# ahead of the latest sink gets a smaller pin buffer, chosen on the routed
+# wires at SS in a session of its own (flow/scripts/macro_clock_skew.tcl).
+# The bound leaves 4 ps of the limit for the reroute. The swap comes ahead
+# of the need for a repair, so that the hold at the macro's inputs at FF and
+# the setup from its read data at SS are judged, and repaired, with the new
+# arrival.
+set macro_skew_bound_ps 76.0
+exec env MACRO_SKEW_DB=$eco_input MACRO_SKEW_SPEF=$before_spef \
+    MACRO_SKEW_OUT=build/pd/reports/5_3_macro_clock_buffers.txt MACRO_SKEW_BOUND_PS=$macro_skew_bound_ps \
+    openroad -no_init -exit -threads 8 flow/scripts/macro_clock_skew.tcl \
+    >@ stdout 2>@ stderr
+set macro_swaps {}
+set f [open build/pd/reports/5_3_macro_clock_buffers.txt r]
+foreach line [split [read $f] \n] {
+    if {[string trim $line] eq ""} {
+        continue
+    }
+    if {![regexp {^(macro_clkbuf_\S+)\s+(\S+)\s+(\S+)\s+(\S+)$} $line -> buffer master before after]} {
+        error "ECO: unparsed line in 5_3_macro_clock_buffers.txt: $line"
+    }
+    lappend macro_swaps [list $buffer $master $before $after]
+}
+close $f
+
 global_route -start_incremental
+
+foreach swap $macro_swaps {
+    lassign $swap buffer master before after
+    set inst [$block findInst $buffer]
+    set new_master [[ord::get_db] findMaster $master]
+    if {$inst eq "NULL" || $new_master eq "NULL"} {
+        error "ECO: no instance $buffer or master $master"
+    }
+    puts [format "ECO: %s %s -> %s, its macro clock pin %.1f -> %.1f ps at SS" \
+        $buffer [[$inst getMaster] getName] $master $before $after]
+    $inst swapMaster $new_master
+}
 
 # Output port buffers
 # Global route buffers the output ports (flow/scripts/port_buffers.tcl);
@@ -151,10 +192,10 @@ set slew_violations [sta::max_slew_violation_count]
 set cap_violations [sta::max_capacitance_violation_count]
 set repair [expr {$setup_worst < $setup_target_ps || $hold_slow_worst < 0 || $hold_fast_worst < $hold_target_ps ||
                   $slew_violations > 0 || $cap_violations > 0}]
-puts [format "ECO round %d: routed setup %.1f ps, hold %.1f ps at SS and %.1f ps at FF (target %.1f), %d slew and %d capacitance violations, %d clock leaves over %.0f ps at TT, repair %s" \
+puts [format "ECO round %d: routed setup %.1f ps, hold %.1f ps at SS and %.1f ps at FF (target %.1f), %d slew and %d capacitance violations, %d clock leaves over %.0f ps at TT, %d macro pin buffers slowed, repair %s" \
     $eco_round $setup_worst $hold_slow_worst $hold_fast_worst $hold_target_ps $slew_violations $cap_violations \
-    [llength $slow_leaves] $clock_slew_target \
-    [expr {$repair || [llength $slow_leaves] > 0 ? "needed" : "not needed"}]]
+    [llength $slow_leaves] $clock_slew_target [llength $macro_swaps] \
+    [expr {$repair || [llength $slow_leaves] > 0 || [llength $macro_swaps] > 0 ? "needed" : "not needed"}]]
 
 # Repair
 # Slew and capacitance first, then setup at SS in functional mode and hold
@@ -225,7 +266,7 @@ foreach line $slow_leaves {
     puts [format "ECO: split clock leaf %s (slowest sink %.1f ps at TT), %d of %d sinks to %s" \
         $net_name $worst [expr {[llength $placed] - [llength $placed] / 2}] [llength $placed] [$clone getName]]
 }
-if {$repair || $port_buffers > 0 || [llength $slow_leaves] > 0} {
+if {$repair || $port_buffers > 0 || [llength $slow_leaves] > 0 || [llength $macro_swaps] > 0} {
     detailed_placement
 }
 check_placement -verbose
