@@ -11,15 +11,16 @@ switch grid through every copy. These notes give what the engineer who
 places the copies needs beyond the port list in ``interface.rst``.
 
 Figures name the run they come from, each a record in ``runs/``. Apart
-from the flat column timing of release 1.0, whose run T12 is named in its
-section, every figure here is from R13, the signed-off run of release 1.1
-(``README.md``): one ``make signoff`` from a clean clone of commit 9413b5c
-with an empty build folder, which gave SIGNOFF PASS. The view figures
-(pins, straps, the timestamp link and the routed gap) come from the four
-hand-off checks that ``make handoff RUN=R13`` ran on R13's final database
-and views (``runs/r13_release.rst``). The LEF and the pin-order file are
-byte for byte those of R10 to R12, so the pin and strap positions below
-are unchanged.
+from the flat column timing of releases 1.0 and 1.1, whose runs T12 and R13
+are named in their section, and the pin and strap tables (below), every
+figure here is from R16, the signed-off run of release 1.2 (``README.md``):
+one ``make signoff`` at commit 8ac4e4b on R15's build through detailed
+routing, which gave SIGNOFF PASS with every own target script passing. The
+view figures (the timestamp link and the routed gap) come from the
+hand-off checks that ``make handoff RUN=R16`` ran on R16's final database
+and views (``runs/r16_release.rst``). The pin and strap tables were read
+from R13's LEF; the floorplan, power grid and abstract scripts have not
+changed since R13, and R16's LEF passed the LEF-GDS and pin-order checks.
 
 Hand-off views
 --------------
@@ -203,7 +204,7 @@ The 118 register and scan wires run along the gap on the horizontal layers.
 A 10.8 um gap has 225 tracks on M4 (48 nm pitch) and 168 on M6 (64 nm
 pitch), so M4 alone holds them about twice over.
 ``scripts/column_route.tcl`` routed all 166 wires of such a gap between two
-copies of the R13 LEF with no router violation, on M4 and M5 alone (7,073
+copies of the R16 LEF (R13's gave the same) with no router violation, on M4 and M5 alone (7,073
 and 1,187 um). That run had no switch straps in the gap and brought each bus
 in at one end, so it shows that the pins are reachable and the gap is wide
 enough, not how the switch will route it. Where the register bus enters the
@@ -225,7 +226,7 @@ capacitance), and times all 48 bits on the Liberty models at each corner.
 Both copies get ``clk`` at the same instant and the clock is propagated,
 because each model's arcs already contain its own clock tree.
 
-.. list-table:: Worst bit of the timestamp link, Liberty models of run R13
+.. list-table:: Worst bit of the timestamp link, Liberty models of run R16
    :header-rows: 1
    :widths: 10 10 20 20 20 20
 
@@ -237,53 +238,54 @@ because each model's arcs already contain its own clock tree.
      - Slack (ps)
    * - SS
      - setup
-     - 553.6
-     - -57.0
+     - 556.6
+     - -54.2
      - 30
-     - +723.4
+     - +717.7
    * - SS
      - hold
-     - 481.9
-     - 111.9
+     - 479.4
+     - 112.7
      - 8
-     - +362.0
+     - +358.7
    * - TT
      - setup
-     - 432.1
-     - -86.8
+     - 432.0
+     - -85.9
      - 30
-     - +874.8
+     - +873.8
    * - TT
      - hold
-     - 370.8
-     - 113.8
+     - 369.4
+     - 114.9
      - 8
-     - +249.0
+     - +246.5
    * - FF
      - setup
-     - 364.0
-     - -94.7
+     - 363.4
+     - -93.4
      - 30
-     - +950.7
+     - +950.1
    * - FF
      - hold
-     - 310.8
-     - 122.2
+     - 309.0
+     - 122.1
      - 8
-     - +180.6
+     - +178.8
 
-For example at SS, the latest bit leaves the upper copy 553.6 ps after the
-clock edge at its pin. The lower copy needs it no later than 57.0 ps after
+For example at SS, the latest bit leaves the upper copy 556.6 ps after the
+clock edge at its pin. The lower copy needs it no later than 54.2 ps after
 its own next edge (the setup arc is negative because its clock tree delays
-the capturing register), so the slack is 1250 - 30 - 553.6 + 57.0 = 723.4
-ps. The models carry no OCV derate. With 5% on each copy's clock tree, the
+the capturing register), so the slack is 1250 - 30 - 556.6 + 54.2 = 717.6
+ps (717.7 ps from the unrounded figures). The models carry no OCV derate. With 5% on each copy's clock tree, the
 launch and capture trees of two copies can differ by up to 10% of the
-insertion delay (23 ps at FF), and the R13 models used here are within
-5.6 ps of the block's own STA at FF (``scripts/liberty_accuracy.tcl``).
-Both together, about 29 ps, are far below the 180.6 ps of hold slack at FF.
+insertion delay (23 ps at FF), and the R16 models used here are within
+8.0 ps of the block's own STA at FF (``scripts/liberty_accuracy.tcl``).
+Both together, about 31 ps, are far below the 178.8 ps of hold slack at FF.
 The link's resistance (about 0.2 kohm) is left out, which costs well under
-1 ps. With no gap at all the clock to ``ts_out`` is 2.5 ps shorter at FF,
-for 178.2 ps of hold slack (``TIMESTAMP_GAP_UM=0``).
+1 ps. With no gap at all the clock to ``ts_out`` was 2.5 ps shorter at FF,
+for 178.2 ps of hold slack on R13's models (``TIMESTAMP_GAP_UM=0``; not run
+on R16's).
 
 Flat timing of a column
 -----------------------
@@ -474,24 +476,102 @@ untimed.
      - +9.5
      - 0.0
 
+.. list-table:: Flat column and block alone, release 1.2 netlist (run R16)
+   :header-rows: 1
+   :widths: 10 10 10 14 14 14 14 14
+
+   * - Corner
+     - Mode
+     - Check
+     - Inside ``u_upper`` (ps)
+     - Inside ``u_lower`` (ps)
+     - Link (ps)
+     - Block alone (ps)
+     - Change (ps)
+   * - SS
+     - func
+     - setup
+     - +35.1
+     - +35.1
+     - +656.7
+     - +35.1
+     - 0.0
+   * - SS
+     - func
+     - hold
+     - +36.6
+     - +36.6
+     - +307.2
+     - +36.6
+     - 0.0
+   * - SS
+     - shift
+     - setup
+     - +3,785.1
+     - +3,785.1
+     - +4,406.7
+     - +3,785.1
+     - 0.0
+   * - SS
+     - shift
+     - hold
+     - +36.6
+     - +36.6
+     - +307.2
+     - +36.6
+     - 0.0
+   * - FF
+     - func
+     - setup
+     - +445.9
+     - +445.9
+     - +911.2
+     - +445.9
+     - 0.0
+   * - FF
+     - func
+     - hold
+     - +10.1
+     - +10.1
+     - +144.7
+     - +10.1
+     - 0.0
+   * - FF
+     - shift
+     - setup
+     - +4,195.9
+     - +4,195.9
+     - +4,661.2
+     - +4,195.9
+     - 0.0
+   * - FF
+     - shift
+     - hold
+     - +10.1
+     - +10.1
+     - +144.7
+     - +10.1
+     - 0.0
+
 The change is the column's slack less the block alone's on the same
 endpoint, read on the 20 worst endpoints of each copy for each check: it was
-0.0 ps on all of them at both corners in both modes, on both netlists. In
-release 1.1 the worst hold inside a copy at FF is +9.5 ps, flat and alone
-(release 1.0: +2.9 ps), which keeps the 6 ps margin of ``spec.rst`` (Hold
-margin). The two copies' trees share only the top port, so their launch and
+0.0 ps on all of them at both corners in both modes, on all three netlists.
+In release 1.2 the worst hold inside a copy at FF is +10.1 ps, flat and
+alone (release 1.1: +9.5 ps, release 1.0: +2.9 ps), which keeps the 6 ps
+margin of ``spec.rst`` (Hold margin). The two copies' trees share only the top port, so their launch and
 capture clocks differ by the
 feed buffers' OCV derate, but a path inside one copy starts and ends on that
 copy's own tree, whose common part up to the leaves takes the same feed; the
 clock pin slew at the first cell inside each copy was 20.4 ps at SS and
-14.9 ps at FF for ``clk`` (20.6 and 15.2 ps for ``cfg_clk``), in both runs.
+14.9 ps at FF for ``clk`` (20.6 and 15.2 ps for ``cfg_clk`` in T12 and R13,
+20.7 and 15.3 ps in R16).
 The block alone reads sign-off's own figures (T12: setup at SS +24.0 ps,
-hold at FF +2.9 ps; R13: +22.3 and +9.5 ps). What this analysis does not
+hold at FF +2.9 ps; R13: +22.3 and +9.5 ps; R16: +35.1 and +10.1 ps). What this analysis does not
 model is listed under "What the views leave out".
 
-The link reads +146.3 ps of hold at FF flat in both runs, against +180.6 ps
-on the Liberty models above. The difference, 34.3 ps, is about what the section
-above allows for: the 5% OCV derate on each copy's own tree, which the
+The link reads +146.3 ps of hold at FF flat in T12 and R13 and +144.7 ps in
+R16, against 178.8 ps on R16's Liberty models above. The difference,
+34.1 ps, is about what the section above allows for: the 5% OCV derate on each copy's own tree, which the
 models leave out (the launch tree early and the capture tree late), and the
 models' accuracy.
 
@@ -512,7 +592,7 @@ from the mean register arrival, so to balance the pipes against a copy, the
 switch should clock its pipe registers about that mean later than it clocks
 the copy's ``clk`` pin, or clock the copy's pin that much earlier.
 
-.. list-table:: Clock arrival at the block's registers, run R13
+.. list-table:: Clock arrival at the block's registers, run R16
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -521,22 +601,22 @@ the copy's ``clk`` pin, or clock the copy's pin that much earlier.
      - TT
      - FF
    * - Insertion, latest sink
-     - 322.7
-     - 263.1
-     - 231.1
+     - 330.6
+     - 264.0
+     - 228.5
    * - Skew
-     - 77.2
-     - 65.5
-     - 59.5
+     - 75.2
+     - 58.1
+     - 50.6
    * - Mean register arrival
-     - 294.1
-     - 236.5
-     - 205.7
+     - 295.9
+     - 237.9
+     - 206.8
 
 Insertion and skew are from ``scripts/clock_report.tcl`` on the final
-database with its SPEF, without OCV (``runs/r13_release.rst``). The mean
+database with its SPEF, without OCV (``runs/r16_release.rst``). The mean
 arrival is the one that sign-off's port skew check measures on its own
-extraction. ``cfg_clk`` reaches its registers 56.2, 43.2 and 35.9 ps after
+extraction. ``cfg_clk`` reaches its registers 56.1, 43.2 and 35.8 ps after
 its pin on average (SS, TT, FF, same check), which matters little against
 the 2.0 ns budgets of the register port. The Liberty models contain these
 delays in every arc, so a switch STA that uses them with propagated clocks
@@ -578,7 +658,7 @@ mW for each 256x128 macro, is the block's share of the chip's budget. The
 switch grid's own drop down to the block's M9 pins adds to it, so the rest
 of the chip budget is what the switch grid may use.
 
-.. list-table:: Static drop, run R13 (full sign-off)
+.. list-table:: Static drop, run R16 (full sign-off)
    :header-rows: 1
    :widths: 30 35 35
 
@@ -586,13 +666,13 @@ of the chip budget is what the switch grid may use.
      - Worst drop
      - Share used of 3%
    * - VDD
-     - 6.32 mV (0.90% of 0.70 V)
+     - 6.11 mV (0.87% of 0.70 V)
      - under a third
    * - VSS
-     - 3.44 mV (0.49%)
+     - 3.47 mV (0.50%)
      - about one sixth
 
-Sign-off computed these at 82.3 mW, the bench workload's power at TT, with
+Sign-off computed these at 82.1 mW, the bench workload's power at TT, with
 an ideal supply on each of the 27 M9 straps of each net. Each copy draws
 about 117 mA, about 4.3 mA per strap, and the 32 copies about 3.8 A.
 
@@ -676,12 +756,13 @@ What the views leave out
   apply again on its pins.
 * Each output arc carries the late delay of the max analysis and, in
   rise-only and fall-only groups, the early delay of the min analysis. On
-  the final database of R13 every port path of the models is within 6.7 ps
-  of the block's own STA at SS (5.0 ps at TT, 5.6 ps at FF) (``scripts/liberty_accuracy.tcl``). The arcs
+  the final database of R16 every port path of the models is within 9.2 ps
+  of the block's own STA at SS (8.3 ps at TT, 8.0 ps at FF; R13: 6.7, 5.0
+  and 5.6 ps) (``scripts/liberty_accuracy.tcl``). The arcs
   assume an ideal edge at the clock pin, which makes the outputs about 4 ps
   early at SS behind the switch's BUFx4.
-* The models carry no power. The block's power is 82.3 mW on the bench
-  workload at TT (R13).
+* The models carry no power. The block's power is 82.1 mW on the bench
+  workload at TT (R16).
 * Every figure that involves the SRAM macros is an estimate, since their
   Liberty is typical only and the block derates it by 10% at every corner.
   That includes the Liberty models, the drop and the power (whose macro part,
@@ -690,7 +771,8 @@ What the views leave out
   abstracts only. A chip-level DRC or LVS sees empty cells there.
 * Hold inside the block is judged on the block alone by sign-off. A flat
   analysis of two copies in a column (above) read the paths inside a copy
-  0.0 ps different from the block alone on release 1.0's netlist. That
+  0.0 ps different from the block alone on the netlists of releases 1.0,
+  1.1 and 1.2. That
   analysis models the switch's clock feed and the timestamp link; it does
   not model a switch SDC with other uncertainty or derates, crosstalk from
   switch wires over the copy, or a switch tree whose feed to a copy differs

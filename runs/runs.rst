@@ -179,3 +179,12 @@ ps, area is standard cells plus macros.
      - 0
      - 0
      - 30,400
+   * - R16
+     - R15's stages through detailed route (2600195, 2df53a9), 8ac4e4b ECO to sign-off (macro clock skew repair); release 1.2 = fe1f6db
+     - sign-off: SIGNOFF PASS, ``make signoff`` passes (clock skew at SS 75.2 ps); 4.6% of chain links across leaves, 2,936 hold buffers (``runs/r16_release.rst``)
+     - +35.1
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 30,400

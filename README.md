@@ -7,101 +7,112 @@ returns exactly one 608-bit beat per block after a fixed latency of 10
 cycles. It is hardened on ASAP7 as a flat macro with eight SRAM macros at
 800 MHz, and the switch places 32 copies in two columns.
 
-![Routed layout, run R13](runs/r13_final.png)
+![Routed layout, run R16](runs/r16_final.png)
 
-The design is **signed off**: release 1.1. Run R13, one `make signoff
-SIGNOFF_ARGS=--record` from a clean clone of commit 9413b5c with an empty
-build folder (8 threads in every stage, RTL frozen at fbf6131), gives
-SIGNOFF PASS on `prion_agg` in both modes: 28 checks pass, none fails and
-none is pending (the record check is not applicable in a run that writes
-the record). Every own target script passes on the same final database,
-the flat timing of two copies in a column included (`runs/r13_release.rst`).
-The release run, `signoff run signoff/prion_agg.toml --release` on R13's
-build at the release commit, gives SIGNOFF PASS with 29 checks passed.
+The design is **signed off**: release 1.2. Run R16, one `make signoff
+SIGNOFF_ARGS=--record` at commit 8ac4e4b (8 threads in every stage, RTL
+frozen at fbf6131), gives SIGNOFF PASS on `prion_agg` in both modes: 28
+checks pass, none fails and none is pending (the record check is not
+applicable in a run that writes the record). Every own target script passes
+on the same final database, the clock report and the flat timing of two
+copies in a column included (`runs/r16_release.rst`). R16 took R15's build
+folder on from its routed database: the stages through detailed routing
+(commits 2600195 and 2df53a9) were kept by their stamps, and the ECO,
+final, views, sign-off and own scripts ran at 8ac4e4b. The release run,
+`signoff run signoff/prion_agg.toml --release` on R16's build at the
+release commit, gives SIGNOFF PASS with 29 checks passed.
 
-Release 1.1 is commit 9df9a16 (tag `v1.1`): commit 9413b5c, from which R13
-was built, with later changes that touch no stage input (the flat column
-scripts, their selftest, records and documents) and the figures that R13
-wrote to `runs/signoff.csv`. Release 1.0 is commit b3b063d (tag `v1.0`, run
-R12) and stays buildable from it. Release 1.1 is built from its tag.
-From commit f41e4f1 on, the tree stage reorders the scan chains for
-release 1.2 (issue 20), so a build of the present main is not the signed-off
-design. Its run R15 (`runs/r15_release.rst`; commits 2600195 to ec0abea)
-gives SIGNOFF PASS from the sign-off command in both modes, with 4.6% of
-chain links across clock leaves (1.1: about 38%), 2,936 hold buffers
-(1.1: 5,987), 75,176 cells (1.1: 78,230), 82.107 mW at TT (1.1: 82.335 mW),
-setup at SS +35.3 ps and hold at FF +10.1 ps. But its clock skew at SS is
-81.7 ps by `scripts/clock_report.tcl`, over the requirements' 80 ps, so
-`make signoff` fails and release 1.2 is not made. `runs/signoff.csv` on
-main holds R15's sign-off figures; release 1.1's are at tag `v1.1`.
+Release 1.2 is commit fe1f6db (tag `v1.2`): commit 8ac4e4b with the figures
+that R16 wrote to `runs/signoff.csv`. Release 1.1 is commit 9df9a16 (tag
+`v1.1`, run R13) and release 1.0 commit b3b063d (tag `v1.0`, run R12); both
+stay buildable from their tags.
 
-What changed from 1.0, and why: the block now keeps at least 6 ps of hold
-slack at FF on its own (`doc/spec.rst`, Hold margin), since the switch may
-time the copies flat and the sign-off tool's notes report hold inside a
-block 4 to 6 ps worse there than alone. Release 1.0 had +2.9 ps. The ECO
-repairs hold at FF to 12 ps on the routed wires whenever the routed database
-is under 6 ps and judges the result on its own extraction after the reroute;
-in R13 it added 134 hold buffers (1.0's ECO added 7; 9.2 um2 of cells and
-0.002 mW more than 1.0) and gave +9.5 ps, with
-setup at SS +22.3 ps (1.0: +24.0 ps). `make flat-column`, run by `make
-signoff`, times two copies flat with a switch clock feed: on both releases'
-netlists it reads the paths inside a copy 0.0 ps different from the block
-alone, and the timestamp link between the copies has +146.3 ps of hold at
-FF (`doc/integration.rst`, Flat timing of a column).
+What changed from 1.1, and why (issue 20): release 1.1 had 5,987 hold
+buffers among its 78,230 cells, most of them on scan chain links that
+joined flops on different clock leaves (about 38% of all links), whose
+clock arrivals move apart once the tree is routed. Release 1.2 reorders the
+16 chains after the tree by clock leaf and place
+(`flow/scripts/chain_order.tcl`), which leaves 4.6% of the links across
+leaves. The first order cost setup at SS at global route, because a scan
+link on a bypass flag's output loaded a net that drives the lanes' critical
+paths and hold repair then put a buffer ahead of its functional loads
+(`runs/r14_chain_order.rst`, `runs/r15_release.rst`). Registers near the
+setup bar now drive their scan link through a buffer of their own, and
+their output nets are closed to hold repair (`flow/scripts/scan_branches.tcl`,
+`flow/scripts/hold_guard.tcl`); global route repairs setup to 35 ps and the
+ECO to 25 ps whenever the routed database is under 20 ps. The ECO also
+slows a macro clock pin that comes more than 76 ps ahead of the latest sink
+at SS with a smaller pin buffer (`flow/scripts/macro_clock_skew.tcl`),
+since R15 missed the 80 ps skew limit by 1.7 ps on one macro pin. Against
+1.1 (R13): 2,936 hold buffers (5,987), 75,176 cells (78,230), 10,666.6 um2
+of cell area (10,890), 82.101 mW at TT (82.335), setup at SS +35.1 ps
+(+22.3), hold at FF +10.1 ps (+9.5), clock skew at SS 75.2 ps (77.2).
+`make handoff` adds the scan chain view, `prion_agg.scan`.
+
+Release 1.1 (from 1.0): the block keeps at least 6 ps of hold slack at FF
+on its own (`doc/spec.rst`, Hold margin), since the switch may time the
+copies flat and the sign-off tool's notes report hold inside a block 4 to
+6 ps worse there than alone. `make flat-column`, run by `make signoff`,
+times two copies flat with a switch clock feed: on the netlists of 1.0,
+1.1 and 1.2 it reads the paths inside a copy 0.0 ps different from the
+block alone (`doc/integration.rst`, Flat timing of a column).
 
 What stays open is listed under Status below: three mutants that a bench run
 cannot reach, figures that rest on estimates (the SRAM macros' Liberty is
-typical only, LVS traces metal without a device deck), and release 1.2,
-whose scan chain order in clock-leaf order halves the hold buffers and
-keeps the setup at SS (R15: +35.3 ps) but misses the clock skew at SS by
-1.7 ps.
+typical only, LVS traces metal without a device deck), and parts of issue
+20's first item (the routed paths, congestion maps and pictures of the
+chain-order trial and of R13 were not made).
 
 ## Targets and results
 
-Figures are from R13 (`runs/r13_release.rst`, commit 9413b5c) unless the
-row names another run. Timing is from `signoff` on the routed database with
+Figures are from R16 (`runs/r16_release.rst`, release 1.2) unless the row
+names another run. Timing is from `signoff` on the routed database with
 its own extraction; SRAM figures rest on the macros' typical-only Liberty
-with a 10% derate and are estimates.
+with a 10% derate and are estimates. R13 is release 1.1.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, `func`, SS | >= 0 | +22.3 ps (TT +317.3, FF +432.6 ps) | R13 |
-| Hold, `func` and `shift` | >= 0 at every corner | SS +30.8, TT +19.6, FF +9.5 ps | R13 |
-| Hold margin at FF, block alone (specification, release 1.1) | >= 6 ps, and >= the flat change + 2 ps | +9.5 ps; flat change 0.0 ps | R13 |
-| Flat column of two copies (own script) | hold and setup >= 0 inside both copies and on the link, SS and FF, both modes | hold at FF +9.5 ps inside, +146.3 ps on the link | R13 |
-| Setup, `shift` (200 MHz), SS | >= 0 | +2,519.9 ps | R13 |
-| Slew, every corner | <= 320 ps | SS 278.7, TT 223.3, FF 215.6 ps | R13 |
-| Throughput (bench workload) | >= 102.4 Gb/s | 102.40 Gb/s | R13 (bench) |
-| Latency (bench workload) | <= 12 cycles | 10 | R13 (bench) |
-| Clock insertion, SS / TT / FF (own script) | <= 350 ps | 322.7 / 263.1 / 231.1 ps | R13 |
-| Clock skew, SS / TT / FF (own script) | <= 80 ps | 77.2 / 65.5 / 59.5 ps | R13 |
-| Clock pin slew at TT | <= 60 ps | 52.1 ps (R12: 44.9 ps) | R13 |
-| Outline | 1.5:1, 53% starting utilization, die at most 56,688 um2 | 291.6 x 194.4 um (56,687 um2), 54.2% as routed | R13 |
-| Signal layers | M1 to M7 | M2 to M7 (M1 pin access), no router violation | R13 |
-| SLVT share (own script) | <= 35% of cells | 26.6% | R13 |
-| Static IR drop | <= 3% per rail | VDD 0.90%, VSS 0.49% | R13 |
-| Power (workload, TT) | (reported) | 82.3 mW | R13 |
-| DRC, LVS | no class beyond a stock block's | pass; LVS by tracing (no device deck) | R13 |
-| Scan (own script) | 16 chains, every flop a scan flop | 16 of 16 chains shift, 11,621 flops | R13 |
-| Four-state reset (own script) | no unknown control output | passes | R13 |
-| Coverage | 90% lines and branches | 100% and 100% | R13 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | R13 |
-| Liberty models vs. routed STA (own script) | within 10 ps | 6.7 / 5.0 / 5.6 ps at SS / TT / FF, estimates | R13 |
-| Cells | about 50,000 placed (estimate) | 78,230: 11,621 flops, 599 clock tree, 5,987 hold buffers, 60,006 logic, 17 clock gates | R13 |
+| Setup, `func`, SS | >= 0 (release 1.2: >= +20 ps) | +35.1 ps (TT +308.0, FF +429.6 ps); R13 +22.3 ps | R16 |
+| Hold, `func` and `shift` | >= 0 at every corner | SS +36.6, TT +20.6, FF +10.1 ps | R16 |
+| Hold margin at FF, block alone (specification) | >= 6 ps, and >= the flat change + 2 ps | +10.1 ps; flat change 0.0 ps | R16 |
+| Flat column of two copies (own script) | hold and setup >= 0 inside both copies and on the link, SS and FF, both modes | hold at FF +10.1 ps inside, +144.7 ps on the link | R16 |
+| Setup, `shift` (200 MHz), SS | >= 0 | +2,518.6 ps | R16 |
+| Slew, every corner | <= 320 ps | SS 282.3, TT 221.6, FF 220.4 ps | R16 |
+| Throughput (bench workload) | >= 102.4 Gb/s | 102.40 Gb/s | R16 (bench) |
+| Latency (bench workload) | <= 12 cycles | 10 | R16 (bench) |
+| Clock insertion, SS / TT / FF (own script) | <= 350 ps | 330.6 / 264.0 / 228.5 ps | R16 |
+| Clock skew, SS / TT / FF (own script) | <= 80 ps | 75.2 / 58.1 / 50.6 ps (R15: 81.7 at SS) | R16 |
+| Clock pin slew at TT | <= 60 ps | 52.6 ps | R16 |
+| Outline | 1.5:1, 53% starting utilization, die at most 56,688 um2 | 291.6 x 194.4 um (56,687 um2), 53.8% as routed | R16 |
+| Signal layers | M1 to M7 | M2 to M7 (M1 pin access), no router violation | R16 |
+| SLVT share (own script) | <= 35% of cells | 28.0% | R16 |
+| Scan chain links across clock leaves (own script, release 1.2) | <= 10% | 4.6% (529 of 11,605); R13 about 38% | R16 |
+| Hold buffers (release 1.2) | <= 3,500 | 2,936; R13 5,987 | R16 |
+| Static IR drop | <= 3% per rail | VDD 0.87%, VSS 0.50% | R16 |
+| Power (workload, TT) | (reported) | 82.10 mW (R13: 82.34 mW) | R16 |
+| DRC, LVS | no class beyond a stock block's | pass; LVS by tracing (no device deck) | R16 |
+| Scan (own script) | 16 chains, every flop a scan flop | 16 of 16 chains shift, 11,621 flops | R16 |
+| Four-state reset (own script) | no unknown control output | passes | R16 |
+| Coverage | 90% lines and branches | 100% and 100% | R16 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | R16 |
+| Liberty models vs. routed STA (own script) | within 10 ps | 9.2 / 8.3 / 8.0 ps at SS / TT / FF, estimates (R13: 6.7 / 5.0 / 5.6) | R16 |
+| Cells | about 50,000 placed (estimate) | 75,176: 11,621 flops, 599 clock tree, 2,936 hold buffers, 60,003 logic, 17 clock gates; R13 78,230 | R16 |
 
 The cell count is above the plan because of the job tags that the zero-write
 flush needs (run R01).
 
 ## Hand-off views
 
-`make handoff RUN=R13` builds the views from the final database (running
+`make handoff RUN=R16` builds the views from the final database (running
 the flow first where the build is not complete), checks them, and collects
 them in `build/handoff/` with a manifest naming the run, the commit and the
 sha256 of every file. None of them is committed. `doc/integration.rst`
 describes each file and what the copies need at the switch. To rebuild the
-release: `make signoff` on a clean clone of `v1.1` (R13 took 11,129 s at 8
-threads; detailed routing and the ECO's reroute peak at about 37 GB), then
-`make handoff RUN=<name>`.
+release: `make signoff` on a clean clone of `v1.2` (about 4.2 h at 8
+threads: R15 and R16 took synthesis to detailed routing about 1.7 h, the
+ECO 1.5 h with one DRT-1231 restart, final, views, sign-off and the own
+scripts about 1 h; detailed routing and the ECO's reroute peak at about
+36 GB), then `make handoff RUN=<name>`.
 
 | File | Contents |
 |---|---|
@@ -112,7 +123,8 @@ threads; detailed routing and the ECO's reroute peak at about 37 GB), then
 | `prion_agg.v` | final netlist with the scan chains |
 | `prion_agg_SS.spef`, `_TT.spef`, `_FF.spef` | parasitics (one extraction under three names, ASAP7 has one rule set) |
 | `prion_agg_func.sdc`, `prion_agg_shift.sdc` | the block's constraints in each mode |
-| `MANIFEST`, `checks/` | run, commit, checksums; logs of the four view checks |
+| `prion_agg.scan` | scan chain definition: ports, shift clock, scan enable and its level, length and flops in shift order of each chain (release 1.2) |
+| `MANIFEST`, `checks/` | run, commit, checksums; logs of the view checks |
 
 ## Using it
 
@@ -132,7 +144,7 @@ numpy, and rumur for `make model`.
 | `make signoff` | the whole flow to GDS and views, the full sign-off run and our own target scripts with their selftests (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make own-selftests` | each own target script on a bad input, which it must fail |
 | `make flat-column` | flat timing of two copies in a column against the block alone, at SS and FF in both modes |
-| `make handoff RUN=R13` | the hand-off views of the final database (GDS, LEF, pin order, Liberty, netlist, SPEF, SDC of each mode, scan chain view) in `build/handoff/`, checked, with a manifest |
+| `make handoff RUN=R16` | the hand-off views of the final database (GDS, LEF, pin order, Liberty, netlist, SPEF, SDC of each mode, scan chain view) in `build/handoff/`, checked, with a manifest |
 
 CI runs `.ci/run` on a clean checkout. After the packages it starts two
 halves side by side, each with its own log in `build/ci/`. The function half
@@ -171,17 +183,37 @@ holds every result and is never committed.
 
 Closed:
 
-- SIGNOFF PASS on the routed block in both modes from one clean `make
-  signoff` (R13, commit 9413b5c), with every own target script passing on
-  the same database, and release 1.1 (see the top of this file). Release
-  1.0 (R12, commit 6363832, tag `v1.0` on b3b063d) passed the same way.
+- SIGNOFF PASS on the routed block in both modes from one `make signoff`
+  (R16, commit 8ac4e4b, stages through detailed routing kept from R15 by
+  their stamps), with every own target script passing on the same
+  database, and release 1.2 (see the top of this file). Releases 1.1 (R13,
+  tag `v1.1` on 9df9a16) and 1.0 (R12, tag `v1.0` on b3b063d) passed from
+  clean clones with empty build folders.
+- Release 1.2, scan chains in clock-leaf order (issue 20): the tree stage
+  reorders the chains by clock leaf and place (`flow/scripts/chain_order.tcl`),
+  registers within 100 ps of the setup bar after the tree drive their scan
+  link through a buffer of their own (`flow/scripts/scan_branches.tcl`),
+  their QN nets are closed to hold repair (`flow/scripts/hold_guard.tcl`),
+  global route repairs setup with a 35 ps margin, the ECO repairs setup
+  under 20 ps to 25 ps and slows an early macro clock pin
+  (`flow/scripts/macro_clock_skew.tcl`). Attempt 1 (R14) missed the global
+  route gate (+32.0 ps) with +16.0 ps, attempt 2 with +30.9 ps, attempt 3
+  (R15) reached +36.0 ps and every figure but clock skew at SS (81.7 ps);
+  R16 adds the skew repair and reaches all of them: 4.6% of chain links
+  across leaves (limit 10%), 2,936 hold buffers (limit 3,500), setup at SS
+  +35.1 ps (at least +20), hold at FF +10.1 ps, clock skew 75.2 / 58.1 /
+  50.6 ps, scan-sim 16 of 16 (`runs/r16_release.rst`). The scan chain view
+  `prion_agg.scan` is a hand-off view, checked against the final netlist
+  and scan-sim's chain list (`make scan-view-check`, with a selftest on two
+  swapped flops).
 - Hold margin for the switch's flat analysis (issue 17): the specification
-  asks for 6 ps of hold at FF on the block alone; R13 keeps +9.5 ps. The
+  asks for 6 ps of hold at FF on the block alone; R13 kept +9.5 ps and R16
+  keeps +10.1 ps. The
   flat timing of two copies in a column (`make flat-column`, in `make
   signoff`, with its selftest) reads 0.0 ps of change from the block alone
   on every listed endpoint, on release 1.0's netlist (run T12: hold at FF
-  +2.9 ps) and on release 1.1's (R13: +9.5 ps), and passes on R13 at SS and
-  FF in both modes, link included. Where release 1.0 lost its hold between
+  +2.9 ps), on release 1.1's (R13: +9.5 ps) and on release 1.2's (R16:
+  +10.1 ps), and passes at SS and FF in both modes, link included. Where release 1.0 lost its hold between
   global route (+14.6 ps) and the routed wires (+0.4 ps) is read endpoint
   by endpoint in `runs/r13_release.rst`: the clock arrivals of launch and
   capture leaves move unevenly (on average 4.6 ps against the path), the
@@ -197,7 +229,7 @@ Closed:
   f378139, with two unreachable state-machine defaults excluded.
 - RTL freeze at commit fbf6131, the last change to `rtl/`. Since then an RTL
   change needs a reason from a report, a review finding or a failing test.
-- Closure, each class fixed where it arises (records R07 to R13):
+- Closure, each class fixed where it arises (records R07 to R16):
   setup at SS with a 30 ps margin at global route and a second slew repair
   after its fanout split (R12: +34.0 ps at global route, +23.1 ps routed
   before the ECO, +24.0 ps at sign-off; R07 to R10 lost 29 to 33 ps in
@@ -209,15 +241,18 @@ Closed:
   leaves at global route and, on the routed wires, in the ECO (R12: 44.9 ps
   against 60; R11 missed by 1.5 ps without the ECO's split). Placement and
   the clock tree repeat byte for byte from a clean clone (R10 to R13).
+  Clock skew at SS by a smaller pin buffer on an early macro in the ECO
+  (R16: 75.2 ps; R15 missed with 81.7 ps).
 - Liberty models at SS, TT and FF whose outputs carry late arcs from the max
-  analysis and early arcs from the min analysis, within 6.7 / 5.0 / 5.6 ps
-  of the routed block's own STA on R13 (the method is described in
+  analysis and early arcs from the min analysis, within 9.2 / 8.3 / 8.0 ps
+  of the routed block's own STA on R16 (R13: 6.7 / 5.0 / 5.6 ps; the method is described in
   `runs/r06_liberty_models.rst`), read by OpenSTA only, and estimates since
   the SRAM Liberty is typical only.
-- Hand-off views from `make handoff RUN=R13` with their four checks (LEF
-  against GDS, pin order, timestamp link, routed gap) passing, and the
-  integration notes in `doc/integration.rst` with every figure from R13
-  (the flat column of release 1.0 from T12).
+- Hand-off views from `make handoff RUN=R16` with their checks (LEF
+  against GDS, pin order, timestamp link, routed gap, scan chain view)
+  passing, and the integration notes in `doc/integration.rst` with every
+  figure from R16 (the flat column of releases 1.0 and 1.1 from T12 and
+  R13).
 - CI in 427 s on a clean clone of commit cb62d14 with no HOME, beside a
   detailed route (338 s for 971b776 on an idle machine): the function
   half (`make -k test`) beside the flow half through placement without its
@@ -237,38 +272,19 @@ Open:
   (their Liberty is typical only, derated by 10%), including the Liberty
   models, power and IR drop; LVS traces the GDS's metal to the cells' pins,
   since ASAP7 has no device deck here; the fakeram macros have no layout.
-- Release 1.2, scan chains in clock-leaf order (issue 20). The tree stage
-  reorders the chains by clock leaf (`flow/scripts/chain_order.tcl`),
-  registers within 100 ps of the setup bar after the tree drive their scan
-  link through a buffer of their own (`flow/scripts/scan_branches.tcl`),
-  and their QN nets are closed to hold repair (`flow/scripts/hold_guard.tcl`),
-  since hold repair pads a failing path at its first driver and moved the
-  bypass flag's functional loads behind a hold buffer in R14. Global route
-  repairs setup with a 35 ps margin and the ECO repairs setup under 20 ps
-  to 25 ps. Attempt 1 (R14) missed the global route gate (+32.0 ps) with
-  +16.0 ps, attempt 2 with +30.9 ps, and attempt 3 (R15) reached +36.0 ps
-  and was routed. R15 reaches every figure of the issue but one: clock skew
-  at SS is 81.7 ps against 80 (R13: 77.2 ps), between the macro
-  `u_acc_a1/u_macro`'s clock pin (248.9 ps) and the write-back registers
-  of `clknet_leaf_11_u_payload/wb_clk` (330.6 ps); that macro pin is the
-  only sink more than 80 ps before the latest register (by 1.7 ps). The
-  next step is a skew repair in the ECO on the routed wires (a slower pin
-  buffer for such a macro, as the tree stage already uses, or a split of
-  the latest leaf), then the release run, `make handoff` and `v1.2`. No release run, hand-off of R15 or
-  `v1.2` tag exists, and the integration notes and the targets table above
-  still give release 1.1's figures (R13).
 - Item 1 of issue 20 rests on the tree and global route stages: the
   trial's and R13's routed worst paths, congestion maps and layout pictures
   were not made (`runs/r14_chain_order.rst`). OpenROAD's congestion heat map
   is not drawn in a session without a display.
-- The scan chain view (`build/views/prion_agg.scan`, written and checked by
-  `make handoff`, described in `doc/integration.rst`) was written from R15's
-  final database and passed its check against the final netlist and
-  scan-sim's chain list within `make own-selftests` (16 chains, 11,621
-  flops); `make handoff` itself has not run on R15. The count of
-  links across leaves (`make chain-leaves`, in `make signoff`, limit 10%)
-  gives 4.6% on R15's final database (PASS) and fails on the placement
-  (selftest, as intended).
+- R16 is not a build from an empty folder: its stages through detailed
+  routing are R15's, kept by their stamps. The Liberty models' accuracy
+  moved from R13's 6.7 / 5.0 / 5.6 ps to 9.2 / 8.3 / 8.0 ps (limit 10) in
+  R15 and R16, and which port paths moved was not read. The setup lost
+  from global route to the routed wires on the bypass flag's fan-out (R16:
+  17.7 ps, R13: 10.9 ps) is repaired by the ECO, not at its cause.
+  `flow/scripts/eco.sh` reads its verdict from every attempt log in the
+  log folder, so a log left from an earlier build can give the verdict
+  (fixed after release 1.2, see `runs/r16_release.rst`).
 - The flat column timing models the switch's clock feed (a BUFx12 and
   wires, described in `doc/integration.rst`) and the timestamp link; it does
   not model a switch SDC with other uncertainty or derates, or crosstalk
@@ -276,4 +292,4 @@ Open:
 - The earlier runs and why they failed are in `runs/runs.rst`: R07 on the
   slew of one net at SS after the ECO's reroute, R08 and R09 stopped in the
   ECO's reroute on DRT-1231, R10 on setup at SS (-3.4 ps), R11 on clock pin
-  slew at TT (61.5 ps on one leaf).
+  slew at TT (61.5 ps on one leaf), R15 on clock skew at SS (81.7 ps).
