@@ -16,6 +16,10 @@
 set -uo pipefail
 
 mkdir -p build/pd/logs
+# The verdict is read from this build's attempt logs only: a log left from
+# an earlier build (R15's attempt 2 was still there when R16's ECO started)
+# would otherwise give its own verdict.
+rm -f build/pd/logs/eco_round*_attempt*.log
 
 run_round() {
     local round=$1 input=$2
