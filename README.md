@@ -158,8 +158,10 @@ last 60 lines of that half's log. Placement takes 8 threads and each
 sign-off run 4, so at most 12 threads are busy at once. A clean clone of
 commit cb62d14 with no HOME passed in 427 s beside a detailed route at 8
 threads (function half 265 s, flow half 423 s); one of 971b776 passed in
-338 s on an otherwise idle machine, and one of ec0abea in 448 s beside
-R15's own target scripts (function half 305 s, flow half 448 s).
+338 s on an otherwise idle machine, one of ec0abea in 448 s beside
+R15's own target scripts (function half 305 s, flow half 448 s), and one
+of 073db5d, after release 1.2, in 360 s on an idle machine (function half
+244 s, flow half 357 s).
 
 Each stage reruns only when the content of its inputs changes. `build/`
 holds every result and is never committed.
