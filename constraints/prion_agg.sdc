@@ -76,18 +76,17 @@ set_output_delay {*}$cfg_arrival -min 0 [get_ports {scan_out[15]}]
 # The clocks are asynchronous. Apart from scan_en, every path between them ends in an
 # agg_sync first stage or carries held data that a synchronized request or acknowledge
 # qualifies. We bound these paths to one period of the faster clock (1250 ps) in both
-# directions and drop the hold check. A synchronizer takes at least one period of its
-# own clock, so the held address, write data and read data have settled before use.
+# directions and drop the hold check. The held write flag, address, write data and read
+# data change only when an access is taken or served, never at a reset, and a
+# synchronizer takes at least one period of its own clock, so they have settled before
+# use.
 
-# Acknowledge, read data and the core reset state for STATUS
+# Acknowledge, read data, the core side's handshake reset state and the core reset
+# state for STATUS
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 
-# Request, address and write data
+# Request, write flag, address, write data and the core side's handshake reset
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
-
-# cfg_rst_n enters the clk synchronizer straight from its port, so its bound adds the
-# port's own 2.0 ns budget to the clk period.
-set_max_delay 3250 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_clocks clk]
 
 # No hold relation, clk to the asynchronous cfg_clk
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]

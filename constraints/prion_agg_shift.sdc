@@ -52,15 +52,12 @@ set_output_delay {*}$cfg_arrival -min 0 $cfg_outputs
 # with scan_en high, so the functional crossings keep a bound of one period of the
 # faster clock, which is 5 ns in this mode.
 
-# Acknowledge, read data and the core reset state for STATUS
+# Acknowledge, read data, the core side's handshake reset state and the core reset
+# state for STATUS
 set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 
-# Request, address and write data
+# Request, write flag, address, write data and the core side's handshake reset
 set_max_delay 5000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
-
-# cfg_rst_n enters the clk synchronizer straight from its port, so its bound adds the
-# port's 2 ns input delay to the period.
-set_max_delay 7000 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_clocks clk]
 
 # No hold relation, clk to the asynchronous cfg_clk
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]

@@ -2,12 +2,15 @@
 // core cycle while the core is out of reset, reading or writing a job mask or reading a
 // beat counter. A zero written to a job mask also pulses flush_valid two cycles later,
 // so the slot logic clears that job at the third edge, and only then is the access
-// acknowledged. The handshake follows cfg_rst_n through a synchronizer, while the masks,
-// counters and flush follow the core reset.
+// acknowledged. The handshake is reset by handshake_reset_n, a cfg_clk register of the
+// configuration reset, through a synchronizer, and shows that reset back to the port on
+// handshake_in_reset. The masks, counters and flush follow the core reset. The read data
+// changes only when an access is served, never at a reset.
 module agg_reg_core (
     input              clk,
     input              core_reset_n,
-    input              cfg_rst_n,
+    input              handshake_reset_n,
+    output reg         handshake_in_reset,
 
     input              core_request,
     input              core_write,
@@ -29,13 +32,13 @@ module agg_reg_core (
     localparam [1:0] DONE = 2'd2;
 
     // Synchronizers from cfg_clk
-    wire handshake_reset_n;
+    wire handshake_reset_synced_n;
     wire request_synced;
 
     agg_sync reset_sync (
         .clk(clk),
-        .d(cfg_rst_n),
-        .q(handshake_reset_n)
+        .d(handshake_reset_n),
+        .q(handshake_reset_synced_n)
     );
 
     agg_sync request_sync (
@@ -52,7 +55,7 @@ module agg_reg_core (
     wire is_counter = is_aligned && (core_address[15:5] == 11'h010) && (counter_index <= 3'd5);
 
     reg [1:0] state;
-    wire serve = handshake_reset_n && core_reset_n && request_synced && (state == IDLE);
+    wire serve = handshake_reset_synced_n && core_reset_n && request_synced && (state == IDLE);
     wire mask_write = serve && core_write && is_mask;
     wire flush_start = mask_write && (core_write_data == 32'b0);
 
@@ -122,16 +125,18 @@ module agg_reg_core (
         end
     end
 
-    // Handshake. We leave reset through DONE, so a request cut short by a cfg reset
-    // must be seen low before anything is served. Its held address is already cleared
-    // and its synchronizer can still show it high for a cycle after the reset.
+    // Handshake. We leave reset through DONE, so a request cut short by a configuration
+    // reset must be seen low before anything is served again.
     reg [1:0] flush_wait;
 
     always @(posedge clk) begin
-        if (!handshake_reset_n) begin
+        handshake_in_reset <= !handshake_reset_synced_n;
+    end
+
+    always @(posedge clk) begin
+        if (!handshake_reset_synced_n) begin
             state <= DONE;
             core_acknowledge <= 1'b0;
-            core_read_data <= 32'b0;
             flush_wait <= 2'd0;
         end else begin
             case (state)

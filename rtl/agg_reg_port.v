@@ -2,7 +2,14 @@
 // answered here. A higher address is loaded into the held core_* registers and then
 // requested from agg_reg_core with a level that stays up until the synchronized
 // acknowledge is seen. reg_ack falls only after that acknowledge has fallen again, so the
-// crossing never holds more than one access.
+// crossing never holds more than one access. The held write flag, address and write
+// data change only when a new access is taken, never at a reset.
+//
+// A configuration reset reaches the core side only through handshake_reset_n, a
+// register of the level sampled here. It stays low until the core side shows through
+// handshake_in_reset that its handshake is in reset, so that an acknowledge of a cut
+// access has been cleared there, and no core access is taken until the core side shows
+// that it has left that reset again.
 module agg_reg_port #(
     parameter LANES = 8
 ) (
@@ -23,6 +30,9 @@ module agg_reg_port #(
     input             core_acknowledge,
     input      [31:0] core_read_data,
 
+    output reg        handshake_reset_n,
+    input             handshake_in_reset,
+
     input             core_reset_n
 );
 
@@ -39,11 +49,18 @@ module agg_reg_port #(
     // Synchronizers from clk
     wire acknowledge_synced;
     wire core_reset_synced_n;
+    wire in_reset_synced;
 
     agg_sync acknowledge_sync (
         .clk(cfg_clk),
         .d(core_acknowledge),
         .q(acknowledge_synced)
+    );
+
+    agg_sync in_reset_sync (
+        .clk(cfg_clk),
+        .d(handshake_in_reset),
+        .q(in_reset_synced)
     );
 
     agg_sync core_reset_sync (
@@ -64,6 +81,24 @@ module agg_reg_port #(
         endcase
     end
 
+    // Configuration reset of the core side. core_ready rises only after the core side
+    // has shown its handshake in reset and then out of it, both after the last sampled
+    // configuration reset.
+    reg core_ready;
+
+    always @(posedge cfg_clk) begin
+        if (!cfg_rst_n) begin
+            handshake_reset_n <= 1'b0;
+            core_ready <= 1'b0;
+        end else if (!handshake_reset_n) begin
+            if (in_reset_synced) begin
+                handshake_reset_n <= 1'b1;
+            end
+        end else if (!in_reset_synced) begin
+            core_ready <= 1'b1;
+        end
+    end
+
     // Handshake
     reg [2:0] state;
 
@@ -73,9 +108,6 @@ module agg_reg_port #(
             reg_ack <= 1'b0;
             reg_rdata <= 32'b0;
             core_request <= 1'b0;
-            core_write <= 1'b0;
-            core_address <= 16'b0;
-            core_write_data <= 32'b0;
         end else begin
             case (state)
                 IDLE: begin
@@ -83,7 +115,7 @@ module agg_reg_port #(
                         reg_ack <= 1'b1;
                         reg_rdata <= reg_wr ? 32'b0 : local_read_data;
                         state <= LOCAL;
-                    end else if (reg_req) begin
+                    end else if (reg_req && core_ready) begin
                         core_write <= reg_wr;
                         core_address <= reg_addr;
                         core_write_data <= reg_wdata;
@@ -103,9 +135,10 @@ module agg_reg_port #(
                     state <= REQUEST;
                 end
 
-                // An acknowledge left over from an access that a cfg reset cut short is
-                // low by the time we sample it here, because the core side drops it
-                // within three clk cycles of cfg_rst_n falling.
+                // An acknowledge of an access that a configuration reset cut short was
+                // cleared on the core side before core_ready rose, and had left
+                // acknowledge_sync by then, so any acknowledge seen here answers this
+                // access.
                 REQUEST: begin
                     if (acknowledge_synced) begin
                         reg_ack <= 1'b1;

@@ -56,6 +56,8 @@ module prion_agg (
     wire [31:0] core_write_data;
     wire        core_acknowledge;
     wire [31:0] core_read_data;
+    wire        handshake_reset_n;
+    wire        handshake_in_reset;
     wire [511:0] job_mask;
     wire        flush_valid;
     wire [3:0]  flush_job;
@@ -77,13 +79,16 @@ module prion_agg (
         .core_write_data(core_write_data),
         .core_acknowledge(core_acknowledge),
         .core_read_data(core_read_data),
+        .handshake_reset_n(handshake_reset_n),
+        .handshake_in_reset(handshake_in_reset),
         .core_reset_n(core_reset_n)
     );
 
     agg_reg_core u_reg_core (
         .clk(clk),
         .core_reset_n(core_reset_n),
-        .cfg_rst_n(cfg_rst_n),
+        .handshake_reset_n(handshake_reset_n),
+        .handshake_in_reset(handshake_in_reset),
         .core_request(core_request),
         .core_write(core_write),
         .core_address(core_address),

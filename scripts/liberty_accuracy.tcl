@@ -39,7 +39,6 @@ if {[info exists ::env(LIBERTY_CORNERS)]} {
 set latency_free_bounds {
     {set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]}
     {set_max_delay 1250 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]}
-    {set_max_delay 3250 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_clocks clk]}
     {set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]}
     {set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]}
     {set_max_delay 2500 -ignore_clock_latency -from [get_ports scan_en] -to [get_ports {scan_out[15]}]}

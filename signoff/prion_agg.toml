@@ -50,7 +50,12 @@ reason = "request level of a core register access, two flops in agg_sync"
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.core_write", "u_reg_port.core_address", "u_reg_port.core_write_data"]
-reason = "loaded before core_request rises and held until the acknowledge has fallen"
+reason = "loaded when the port takes an access, before core_request rises, and changed only when it takes the next one, after the core side has seen the request fall or has been reset; a reset does not change them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.handshake_reset_n"]
+reason = "configuration reset of the core side's handshake, a cfg_clk register of the sampled cfg_rst_n level, two flops in agg_sync"
 
 # Register port, clk to cfg_clk
 [[crossing]]
@@ -61,18 +66,15 @@ reason = "acknowledge level of a core register access, two flops in agg_sync"
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_core.core_read_data"]
-reason = "loaded before core_acknowledge rises and held until the request has fallen"
+reason = "loaded when the core side serves an access, before core_acknowledge rises, and changed only when it serves the next one; a reset does not change it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_core.handshake_in_reset"]
+reason = "reset state of the core side's handshake, shown back to the port, two flops in agg_sync"
 
 # Resets
-# cfg_rst_n is synchronous to cfg_clk and resets the cfg_clk registers directly. Only
-# its path into clk is a crossing, so the entry is narrowed to that synchronizer.
-[[crossing]]
-scheme = "reset"
-from = ["cfg_rst_n"]
-to = ["u_reg_core.reset_sync.stage_first"]
-modes = ["func"]
-reason = "the core side of the handshake is reset by cfg_rst_n through agg_sync on clk"
-
+# cfg_rst_n is synchronous to cfg_clk and reaches only cfg_clk registers.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reset.core_reset_n"]

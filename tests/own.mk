@@ -115,13 +115,13 @@ liberty-accuracy-selftest: $(LIBERTY_DB) $(LIBERTY_SPEF) $(LIBERTY_MODELS) scrip
 	grep -q '^liberty_accuracy: FAIL' $(OWN_BUILD)/liberty_selftest/wrong_model.log
 	mkdir -p $(OWN_BUILD)/liberty_selftest/bounds/views
 	cp $(LIBERTY_VIEWS)/prion_agg_SS.lib $(OWN_BUILD)/liberty_selftest/bounds/views/prion_agg_SS.lib
-	grep -v -- '-from \[get_ports cfg_rst_n\]' $(LIBERTY_VIEWS)/prion_agg_SS.sdc \
+	grep -v -- '-from \[get_ports scan_en\] -to \[get_ports {scan_out\[15\]}\]' $(LIBERTY_VIEWS)/prion_agg_SS.sdc \
 		> $(OWN_BUILD)/liberty_selftest/bounds/views/prion_agg_SS.sdc
 	! cmp -s $(LIBERTY_VIEWS)/prion_agg_SS.sdc $(OWN_BUILD)/liberty_selftest/bounds/views/prion_agg_SS.sdc
 	! env $(LIBERTY_ENV) LIBERTY_VIEWS=$(OWN_BUILD)/liberty_selftest/bounds/views \
 		LIBERTY_OUT=$(OWN_BUILD)/liberty_selftest/bounds LIBERTY_CORNERS=SS \
 		openroad -no_init -exit scripts/liberty_accuracy.tcl > $(OWN_BUILD)/liberty_selftest/no_bound.log 2>&1
-	grep -E 'holds 0 lines of: set_max_delay 3250' $(OWN_BUILD)/liberty_selftest/no_bound.log
+	grep -E 'holds 0 lines of: set_max_delay 2500' $(OWN_BUILD)/liberty_selftest/no_bound.log
 	grep -q '^SS model could not be timed' $(OWN_BUILD)/liberty_selftest/no_bound.log
 	grep -q '^liberty_accuracy: FAIL' $(OWN_BUILD)/liberty_selftest/no_bound.log
 	mkdir -p $(OWN_BUILD)/liberty_selftest/late_only/views

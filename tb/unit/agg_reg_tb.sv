@@ -79,12 +79,13 @@ module agg_reg_tb;
     wire core_acknowledge;
     wire [31:0] core_read_data;
     wire core_reset_n;
+    wire handshake_reset_n;
+    wire handshake_in_reset;
     wire [511:0] job_mask;
     wire flush_valid;
     wire [3:0] flush_job;
 
-    // Crossing wires take CROSSING_DELAY each way, while cfg_rst_n reaches the core side
-    // at once, so a falling request and a reset release can arrive there out of order.
+    // Crossing wires take CROSSING_DELAY each way.
     localparam int CROSSING_DELAY = 700;
 
     reg request_to_core = 1'b0;
@@ -94,6 +95,8 @@ module agg_reg_tb;
     reg acknowledge_to_port = 1'b0;
     reg [31:0] read_data_to_port = 32'h0;
     reg core_reset_to_port = 1'b0;
+    reg handshake_reset_to_core = 1'b0;
+    reg in_reset_to_port = 1'b0;
 
     always @(core_request) request_to_core <= #CROSSING_DELAY core_request;
     always @(core_write) write_to_core <= #CROSSING_DELAY core_write;
@@ -102,6 +105,8 @@ module agg_reg_tb;
     always @(core_acknowledge) acknowledge_to_port <= #CROSSING_DELAY core_acknowledge;
     always @(core_read_data) read_data_to_port <= #CROSSING_DELAY core_read_data;
     always @(core_reset_n) core_reset_to_port <= #CROSSING_DELAY core_reset_n;
+    always @(handshake_reset_n) handshake_reset_to_core <= #CROSSING_DELAY handshake_reset_n;
+    always @(handshake_in_reset) in_reset_to_port <= #CROSSING_DELAY handshake_in_reset;
 
     agg_reset reset_register (
         .clk(clk),
@@ -124,13 +129,16 @@ module agg_reg_tb;
         .core_write_data(core_write_data),
         .core_acknowledge(acknowledge_to_port),
         .core_read_data(read_data_to_port),
+        .handshake_reset_n(handshake_reset_n),
+        .handshake_in_reset(in_reset_to_port),
         .core_reset_n(core_reset_to_port)
     );
 
     agg_reg_core core (
         .clk(clk),
         .core_reset_n(core_reset_n),
-        .cfg_rst_n(cfg_rst_n),
+        .handshake_reset_n(handshake_reset_to_core),
+        .handshake_in_reset(handshake_in_reset),
         .core_request(request_to_core),
         .core_write(write_to_core),
         .core_address(address_to_core),
@@ -342,7 +350,7 @@ module agg_reg_tb;
         // Synchronizer models
         request_first <= request_to_core;
         request_seen <= request_first;
-        reset_first <= cfg_rst_n;
+        reset_first <= handshake_reset_to_core;
         reset_seen <= reset_first;
 
         previous_ack = core_acknowledge;
