@@ -81,9 +81,9 @@ module agg_reg_port #(
         endcase
     end
 
-    // Configuration reset of the core side. core_ready rises only after the core side
-    // has shown its handshake in reset and then out of it, both after the last sampled
-    // configuration reset.
+    // Configuration reset of the core side. core_ready rises once the core side has shown
+    // its handshake in reset and then out of it. A reset that comes while the echo still
+    // shows the one before is released at the next edge.
     reg core_ready;
 
     always @(posedge cfg_clk) begin

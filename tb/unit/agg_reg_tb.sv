@@ -5,6 +5,8 @@ module agg_reg_tb;
 
     localparam int CLK_HALF = 625;
     localparam int CFG_HALF = 2000;
+    localparam int CLK_PERIOD = 2 * CLK_HALF;
+    localparam int CFG_PERIOD = 2 * CFG_HALF;
     localparam int TIMEOUT = 400;
 
     localparam [15:0] ADDR_ID = 16'h0000;
@@ -15,6 +17,12 @@ module agg_reg_tb;
     localparam [31:0] STATUS_RUNNING = 32'h0000_0800;
     localparam [31:0] STATUS_IN_RESET = 32'h0000_0801;
 
+    // Masks of the cut-access cases
+    localparam [31:0] CUT_FIRST = 32'h0000_0003;
+    localparam [31:0] CUT_SECOND = 32'h0000_0C00;
+    localparam [31:0] CUT_THIRD = 32'h0000_0030;
+    localparam [31:0] CUT_WRITTEN = 32'h0003_0000;
+
     // Addresses that hold no register
     localparam logic [15:0] LOCAL_SPARE [8] = '{16'h0001, 16'h0002, 16'h0003, 16'h0005,
                                                  16'h0008, 16'h0080, 16'h00FC, 16'h00FF};
@@ -24,26 +32,47 @@ module agg_reg_tb;
 
     int passed = 0;
     int failed = 0;
+    string section = "directed";
+    int section_passed = 0;
+    int section_failed = 0;
 
     function automatic void check(bit condition, string what);
         if (condition) begin
             passed++;
+            section_passed++;
         end else begin
             failed++;
-            $display("FAIL at %0t ps: %s", $time, what);
+            section_failed++;
+            $display("FAIL at %0t ps in %s: %s", $time, section, what);
         end
     endfunction
 
     // Monitors count only what goes wrong
     function automatic void violation(string what);
         failed++;
-        $display("FAIL at %0t ps: %s", $time, what);
+        section_failed++;
+        $display("FAIL at %0t ps in %s: %s", $time, section, what);
+    endfunction
+
+    function automatic void end_section();
+        $display("section %s: %0d checks, %0d failed", section, section_passed + section_failed, section_failed);
+        section_passed = 0;
+        section_failed = 0;
+    endfunction
+
+    function automatic void begin_section(string name);
+        end_section();
+        section = name;
     endfunction
 
     // Clocks
     reg clk = 1'b0;
     reg cfg_clk = 1'b0;
     int phase_ps;
+
+    // A slip stretches one low half of cfg_clk, as the drift between the clocks would, so
+    // that a case can put a cfg_clk edge at a chosen phase against clk
+    int cfg_slip = 0;
 
     initial begin
         forever #CLK_HALF clk = ~clk;
@@ -57,7 +86,14 @@ module agg_reg_tb;
         if (phase_ps > 0) begin
             #(phase_ps);
         end
-        forever #CFG_HALF cfg_clk = ~cfg_clk;
+        forever begin
+            #CFG_HALF cfg_clk = 1'b1;
+            #CFG_HALF cfg_clk = 1'b0;
+            if (cfg_slip > 0) begin
+                #(cfg_slip);
+                cfg_slip = 0;
+            end
+        end
     end
 
     // Design under test
@@ -85,28 +121,94 @@ module agg_reg_tb;
     wire flush_valid;
     wire [3:0] flush_job;
 
-    // Crossing wires take CROSSING_DELAY each way.
-    localparam int CROSSING_DELAY = 700;
+    // Crossing wires, each inside the 1250 ps bound of the constraints. The control wires
+    // take one delay per run from the seed. Every bit of the held buses and of the read
+    // data has its own delay, so that a bus sampled while it changes comes out mixed.
+    localparam int MAP_RISING = 0;
+    localparam int MAP_FALLING = 1;
+    localparam int MAP_RANDOM = 2;
+
+    int request_delay;
+    int acknowledge_delay;
+    int core_reset_delay;
+    int handshake_reset_delay;
+    int in_reset_delay;
+    int write_delay;
+    int address_delay [16];
+    int write_data_delay [32];
+    int read_data_delay [32];
+
+    function automatic int spread_delay(int index, int width, int map);
+        int rising;
+        rising = 50 + (1150 * index) / (width - 1);
+        if (map == MAP_RISING) begin
+            return rising;
+        end else if (map == MAP_FALLING) begin
+            return 1250 - rising;
+        end
+        return $urandom_range(50, 1200);
+    endfunction
+
+    // The write flag is the slowest bit in both spreads
+    function automatic void set_held_delays(int map);
+        write_delay = (map == MAP_RANDOM) ? $urandom_range(50, 1200) : 1200;
+        for (int i = 0; i < 16; i++) begin
+            address_delay[i] = spread_delay(i, 16, map);
+        end
+        for (int i = 0; i < 32; i++) begin
+            write_data_delay[i] = spread_delay(i, 32, map);
+        end
+    endfunction
+
+    function automatic void set_read_delays(int map);
+        for (int i = 0; i < 32; i++) begin
+            read_data_delay[i] = spread_delay(i, 32, map);
+        end
+    endfunction
+
+    initial begin
+        request_delay = $urandom_range(50, 1200);
+        acknowledge_delay = $urandom_range(50, 1200);
+        core_reset_delay = $urandom_range(50, 1200);
+        handshake_reset_delay = $urandom_range(50, 1200);
+        in_reset_delay = $urandom_range(50, 1200);
+        set_held_delays(MAP_RISING);
+        set_read_delays(MAP_RISING);
+        $display("crossing delays: request %0d, acknowledge %0d, core reset %0d, handshake reset %0d, handshake in reset %0d ps",
+                 request_delay, acknowledge_delay, core_reset_delay, handshake_reset_delay, in_reset_delay);
+    end
 
     reg request_to_core = 1'b0;
     reg write_to_core = 1'b0;
-    reg [15:0] address_to_core = 16'h0;
-    reg [31:0] data_to_core = 32'h0;
+    wire [15:0] address_to_core;
+    wire [31:0] data_to_core;
     reg acknowledge_to_port = 1'b0;
-    reg [31:0] read_data_to_port = 32'h0;
+    wire [31:0] read_data_to_port;
     reg core_reset_to_port = 1'b0;
     reg handshake_reset_to_core = 1'b0;
     reg in_reset_to_port = 1'b0;
 
-    always @(core_request) request_to_core <= #CROSSING_DELAY core_request;
-    always @(core_write) write_to_core <= #CROSSING_DELAY core_write;
-    always @(core_address) address_to_core <= #CROSSING_DELAY core_address;
-    always @(core_write_data) data_to_core <= #CROSSING_DELAY core_write_data;
-    always @(core_acknowledge) acknowledge_to_port <= #CROSSING_DELAY core_acknowledge;
-    always @(core_read_data) read_data_to_port <= #CROSSING_DELAY core_read_data;
-    always @(core_reset_n) core_reset_to_port <= #CROSSING_DELAY core_reset_n;
-    always @(handshake_reset_n) handshake_reset_to_core <= #CROSSING_DELAY handshake_reset_n;
-    always @(handshake_in_reset) in_reset_to_port <= #CROSSING_DELAY handshake_in_reset;
+    always @(core_request) request_to_core <= #(request_delay) core_request;
+    always @(core_write) write_to_core <= #(write_delay) core_write;
+    always @(core_acknowledge) acknowledge_to_port <= #(acknowledge_delay) core_acknowledge;
+    always @(core_reset_n) core_reset_to_port <= #(core_reset_delay) core_reset_n;
+    always @(handshake_reset_n) handshake_reset_to_core <= #(handshake_reset_delay) handshake_reset_n;
+    always @(handshake_in_reset) in_reset_to_port <= #(in_reset_delay) handshake_in_reset;
+
+    for (genvar i = 0; i < 16; i++) begin : address_wire
+        reg delayed = 1'b0;
+        always @(core_address[i]) delayed <= #(address_delay[i]) core_address[i];
+        assign address_to_core[i] = delayed;
+    end
+
+    for (genvar i = 0; i < 32; i++) begin : data_wire
+        reg to_core = 1'b0;
+        reg to_port = 1'b0;
+        always @(core_write_data[i]) to_core <= #(write_data_delay[i]) core_write_data[i];
+        always @(core_read_data[i]) to_port <= #(read_data_delay[i]) core_read_data[i];
+        assign data_to_core[i] = to_core;
+        assign read_data_to_port[i] = to_port;
+    end
 
     agg_reset reset_register (
         .clk(clk),
@@ -232,6 +334,21 @@ module agg_reg_tb;
     reg [31:0] previous_read_data = 32'h0;
     reg [2:0] sync_history [0:1];
     reg [47:0] previous_ts_in = 48'h0;
+    reg [48:0] serve_access = 49'h0;
+    longint serve_time = 0;
+    bit serve_waited = 1'b0;
+    int flush_count = 0;
+    bit in_reset_mismatch = 1'b0;
+    bit stress_on = 1'b0;
+
+    // The access behind the last rise of core_request
+    reg [48:0] requested_access = 49'h0;
+    longint request_time = 0;
+
+    always @(posedge core_request) begin
+        requested_access = {core_write, core_address, core_write_data};
+        request_time = longint'($time);
+    end
 
     initial begin
         for (int j = 0; j < 16; j++) begin
@@ -260,6 +377,7 @@ module agg_reg_tb;
 
         // Flush pulse
         if (flush_valid) begin
+            flush_count++;
             if (previous_flush) begin
                 violation("flush_valid high for two cycles");
             end
@@ -293,6 +411,24 @@ module agg_reg_tb;
             violation("core_read_data changed under the acknowledge");
         end
 
+        // Read data, loaded only by a serve
+        if (core_read_data != previous_read_data && serve_edge != edge_number - 1) begin
+            violation($sformatf("core_read_data changed to %h with no access served", core_read_data));
+        end
+        if (serve_edge == edge_number - 1 && core_read_data != serve_read_value) begin
+            violation($sformatf("core_read_data %h after serving %h", core_read_data, serve_read_value));
+        end
+
+        // Handshake reset shown back to the port, once loaded after power-up
+        if (edge_number > 1 && handshake_in_reset == previous_reset_seen) begin
+            if (!in_reset_mismatch) begin
+                violation("handshake_in_reset is not the synchronized handshake reset one edge later");
+            end
+            in_reset_mismatch = 1'b1;
+        end else begin
+            in_reset_mismatch = 1'b0;
+        end
+
         // Core reset register and utility modules
         if (core_reset_n != previous_rst_n) begin
             violation("core_reset_n is not rst_n delayed by one edge");
@@ -315,6 +451,14 @@ module agg_reg_tb;
         end else if (!served && core_reset_n) begin
             served = 1'b1;
             serve_edge = edge_number;
+            serve_time = longint'($time);
+            serve_waited = (edge_number == rst_release_edge + 1);
+            serve_access = {write_to_core, address_to_core, data_to_core};
+            if (serve_access != requested_access) begin
+                violation($sformatf("core served write %b address %h data %h, the port requested write %b address %h data %h",
+                                    write_to_core, address_to_core, data_to_core,
+                                    requested_access[48], requested_access[47:32], requested_access[31:0]));
+            end
             serve_is_flush = 1'b0;
             serve_read_value = 32'h0;
             if (write_to_core && is_mask_address(address_to_core)) begin
@@ -353,6 +497,11 @@ module agg_reg_tb;
         reset_first <= handshake_reset_to_core;
         reset_seen <= reset_first;
 
+        // Stress redraws the read data delays once every bit has landed
+        if (stress_on && core_read_data == previous_read_data) begin
+            set_read_delays(MAP_RANDOM);
+        end
+
         previous_ack = core_acknowledge;
         previous_flush = flush_valid;
         previous_request_seen = request_seen;
@@ -368,10 +517,78 @@ module agg_reg_tb;
         ts_in <= {16'($urandom), 32'($urandom)};
     end
 
-    // Configuration-side checks, sampled at every cfg_clk edge
+    // Changes of the core reset register
     int cfg_edge_number = 0;
+    longint cfg_edge_time = 0;
+    longint core_reset_change_time = 0;
+    longint core_reset_earlier_change_time = 0;
+    longint core_reset_fall_time = -1;
+    int core_reset_rise_edge = 0;
+
+    always @(core_reset_n) begin
+        core_reset_earlier_change_time = core_reset_change_time;
+        core_reset_change_time = longint'($time);
+        if (core_reset_n) begin
+            core_reset_rise_edge = (cfg_edge_time == longint'($time)) ? cfg_edge_number - 1 : cfg_edge_number;
+        end else begin
+            core_reset_fall_time = longint'($time);
+        end
+    end
+
+    // Answer latency in cfg_clk edges, up to the edge that first samples reg_ack high
+    localparam int FIGURE_LOCAL = 0;
+    localparam int FIGURE_CORE = 1;
+    localparam int FIGURE_CORE_RESET = 3;
+    localparam int FIGURE_CFG_RESET = 5;
+    localparam int FIGURES = 7;
+
+    int figure_min [FIGURES];
+    int figure_max [FIGURES];
+    int figure_count [FIGURES];
+    longint figure_min_time [FIGURES];
+    longint figure_max_time [FIGURES];
+    longint status_fresh_min = -1;
+    longint status_stale_max = -1;
+
+    initial begin
+        for (int i = 0; i < FIGURES; i++) begin
+            figure_count[i] = 0;
+        end
+    end
+
+    function automatic string figure_name(int index);
+        case (index)
+            FIGURE_LOCAL: return "local access from its request";
+            FIGURE_CORE: return "core access from its request";
+            FIGURE_CORE + 1: return "zero mask write from its request";
+            FIGURE_CORE_RESET: return "core access from the end of a core reset";
+            FIGURE_CORE_RESET + 1: return "zero mask write from the end of a core reset";
+            FIGURE_CFG_RESET: return "core access from the last edge sampling cfg_rst_n low";
+            default: return "zero mask write from the last edge sampling cfg_rst_n low";
+        endcase
+    endfunction
+
+    function automatic void record_figure(int index, int value);
+        if (figure_count[index] == 0 || value < figure_min[index]) begin
+            figure_min[index] = value;
+            figure_min_time[index] = longint'($time);
+        end
+        if (figure_count[index] == 0 || value > figure_max[index]) begin
+            figure_max[index] = value;
+            figure_max_time[index] = longint'($time);
+        end
+        figure_count[index]++;
+    endfunction
+
+    // Configuration-side checks and port model, sampled at every cfg_clk edge
     reg acknowledge_first = 1'b0;
     reg acknowledge_seen = 1'b0;
+    reg in_reset_first = 1'b0;
+    reg in_reset_seen = 1'b0;
+    reg status_first = 1'b0;
+    reg status_seen = 1'b0;
+    reg model_handshake_reset_n = 1'b0;
+    reg model_core_ready = 1'b0;
     reg cfg_previous_ack = 1'b0;
     reg cfg_previous_req = 1'b0;
     reg cfg_previous_reset_n = 1'b0;
@@ -380,15 +597,86 @@ module agg_reg_tb;
     reg [31:0] cfg_previous_rdata = 32'h0;
     reg [48:0] cfg_previous_held = 49'h0;
     reg [15:0] cfg_previous_address = 16'h0;
+    reg cfg_previous_wr = 1'b0;
+    reg cfg_previous_status = 1'b0;
+    longint cfg_previous_edge_time = 0;
     int cfg_release_edge = -1;
+    int cfg_low_edge = -1;
     int load_edge = -1;
+    int ready_edge = -1;
     int reg_ack_rise_edge = -1;
+    bit handshake_mismatch = 1'b0;
+
+    // What the port had to do at the last two edges
+    bit take_last = 1'b0;
+    bit take_before_last = 1'b0;
+    bit local_last = 1'b0;
+    reg [48:0] take_access = 49'h0;
+
+    // Access waiting for reg_ack
+    bit outstanding = 1'b0;
+    int outstanding_edge = 0;
+    longint outstanding_time = 0;
+    bit outstanding_local = 1'b0;
+    bit outstanding_flush = 1'b0;
+    bit outstanding_taken = 1'b0;
+    bit outstanding_touched = 1'b0;
+    bit outstanding_late = 1'b0;
+    int outstanding_low_edge = 0;
+
+    // Latest edge by which reg_ack must be seen, derived with 1250 ps crossing wires. A
+    // core access takes at most 6 edges from its request, 15 from the last low edge of a
+    // cfg reset and 5 from the end of a core reset, and a zero mask write one more.
+    function automatic int answer_limit();
+        int flush;
+        int limit;
+        flush = outstanding_flush ? 1 : 0;
+        if (outstanding_local) begin
+            return outstanding_edge + 1;
+        end
+        limit = outstanding_edge + 6 + flush;
+        if (cfg_low_edge + 15 + flush > limit) begin
+            limit = cfg_low_edge + 15 + flush;
+        end
+        if (outstanding_touched && core_reset_rise_edge + 5 + flush > limit) begin
+            limit = core_reset_rise_edge + 5 + flush;
+        end
+        return limit;
+    endfunction
+
+    function automatic void record_answer();
+        int flush;
+        flush = outstanding_flush ? 1 : 0;
+        if (outstanding_local) begin
+            record_figure(FIGURE_LOCAL, cfg_edge_number - outstanding_edge);
+        end else if (serve_waited) begin
+            if (core_reset_change_time < serve_time) begin
+                record_figure(FIGURE_CORE_RESET + flush, cfg_edge_number - core_reset_rise_edge);
+            end
+        end else if (!outstanding_touched) begin
+            if (outstanding_taken) begin
+                record_figure(FIGURE_CORE + flush, cfg_edge_number - outstanding_edge);
+            end else begin
+                record_figure(FIGURE_CFG_RESET + flush, cfg_edge_number - outstanding_low_edge);
+            end
+        end
+    endfunction
 
     always @(posedge cfg_clk) begin
+        bit idle;
+        bit take_now;
+        bit local_now;
+        int limit;
+        longint age;
+
         cfg_edge_number++;
+        cfg_edge_time = longint'($time);
 
         if (cfg_rst_n && !cfg_previous_reset_n) begin
             cfg_release_edge = cfg_edge_number;
+        end
+        if (!cfg_rst_n) begin
+            cfg_low_edge = cfg_edge_number;
         end
         if (!cfg_previous_reset_n && (reg_ack || reg_rdata != 32'h0 || core_request)) begin
             violation("cfg reset left the port busy");
@@ -402,12 +690,28 @@ module agg_reg_tb;
             if (cfg_previous_address >= 16'h0100 && !cfg_previous_acknowledge_seen) begin
                 violation("reg_ack rose before the core acknowledge was seen");
             end
+
+            // Answer against the access the core served, or against the STATUS model
+            if (cfg_previous_address >= 16'h0100) begin
+                if (serve_time <= request_time || serve_access != requested_access) begin
+                    violation($sformatf("reg_ack for address %h answers an access the core has not served", cfg_previous_address));
+                end else if (reg_rdata != serve_read_value) begin
+                    violation($sformatf("reg_rdata %h, the core served %h", reg_rdata, serve_read_value));
+                end
+            end else if (cfg_previous_address == ADDR_STATUS && !cfg_previous_wr) begin
+                if (reg_rdata != (cfg_previous_status ? STATUS_RUNNING : STATUS_IN_RESET)) begin
+                    violation($sformatf("STATUS read %h, the core reset register through its synchronizer gives %h",
+                                        reg_rdata, cfg_previous_status ? STATUS_RUNNING : STATUS_IN_RESET));
+                end
+            end
         end
         if (!reg_ack && cfg_previous_ack && cfg_previous_reset_n) begin
             if (cfg_previous_req) begin
                 violation("reg_ack fell while reg_req was high");
             end
-            if (cfg_previous_acknowledge_seen) begin
+            // A local access ends on reg_req alone, while the acknowledge of a core access
+            // cut by a cfg reset can still be passing through the port's synchronizer
+            if (cfg_previous_acknowledge_seen && cfg_previous_address >= 16'h0100) begin
                 violation("reg_ack fell before the core acknowledge fell");
             end
         end
@@ -433,8 +737,112 @@ module agg_reg_tb;
             violation("core_request fell while reg_req was high");
         end
 
+        // Held access and request against the port model
+        if (take_last) begin
+            if ({core_write, core_address, core_write_data} != take_access) begin
+                violation($sformatf("held access %h is not the request %h taken at edge %0d",
+                                    {core_write, core_address, core_write_data}, take_access, cfg_edge_number - 1));
+            end
+        end else if ({core_write, core_address, core_write_data} != cfg_previous_held) begin
+            violation(cfg_previous_reset_n ? "held access changed with no access taken" : "held access changed at a cfg reset");
+        end
+        if (core_request && !cfg_previous_core_request) begin
+            if (!take_before_last) begin
+                violation("core_request rose with no access taken the edge before");
+            end
+        end else if (take_before_last && cfg_previous_reset_n && !core_request) begin
+            violation("core_request did not rise after its access was taken");
+        end
+        if (local_last && !reg_ack) begin
+            violation("local access not answered at the edge that sampled it");
+        end
+
+        // Reset handshake of the core side
+        if (handshake_reset_n != model_handshake_reset_n) begin
+            if (!handshake_mismatch) begin
+                violation($sformatf("handshake_reset_n is %b, the port model gives %b", handshake_reset_n, model_handshake_reset_n));
+            end
+            handshake_mismatch = 1'b1;
+        end else begin
+            handshake_mismatch = 1'b0;
+        end
+
+        // What the port must do at this edge
+        idle = !reg_ack && !core_request && !take_last;
+        take_now = cfg_rst_n && idle && reg_req && (reg_addr >= 16'h0100) && model_core_ready;
+        local_now = cfg_rst_n && idle && reg_req && (reg_addr < 16'h0100);
+
+        // Answer deadline and latency
+        if (outstanding && core_reset_fall_time >= outstanding_time) begin
+            outstanding_touched = 1'b1;
+        end
+        if (outstanding && reg_ack) begin
+            record_answer();
+            outstanding = 1'b0;
+        end else if (outstanding && (!cfg_rst_n || !reg_req)) begin
+            outstanding = 1'b0;
+        end else if (outstanding && core_reset_n && !outstanding_late) begin
+            limit = answer_limit();
+            if (cfg_edge_number >= limit) begin
+                violation($sformatf("reg_ack for address %h not seen by edge %0d", reg_addr, limit));
+                outstanding_late = 1'b1;
+            end
+        end
+        if (!outstanding && cfg_rst_n && reg_req && !reg_ack) begin
+            outstanding = 1'b1;
+            outstanding_edge = cfg_edge_number;
+            outstanding_time = cfg_edge_time;
+            outstanding_local = (reg_addr < 16'h0100);
+            outstanding_flush = reg_wr && is_mask_address(reg_addr) && (reg_wdata == 32'h0);
+            outstanding_taken = take_now;
+            outstanding_touched = !core_reset_n;
+            outstanding_late = 1'b0;
+            outstanding_low_edge = cfg_low_edge;
+        end
+
+        // Age of STATUS.CORE_RESET at the edge that loads it. A change that followed
+        // another within 16 ns is left out, since the synchronizer can skip a short pulse.
+        if (local_now && reg_addr == ADDR_STATUS && !reg_wr && core_reset_change_time < cfg_edge_time
+            && core_reset_change_time - core_reset_earlier_change_time > 16000) begin
+            age = cfg_edge_time - core_reset_change_time;
+            if (status_seen == core_reset_n) begin
+                if (status_fresh_min < 0 || age < status_fresh_min) begin
+                    status_fresh_min = age;
+                end
+            end else if (age > status_stale_max) begin
+                status_stale_max = age;
+            end
+        end
+
+        // Port reset handshake model
+        if (!cfg_rst_n) begin
+            model_handshake_reset_n = 1'b0;
+            model_core_ready = 1'b0;
+        end else if (!model_handshake_reset_n) begin
+            if (in_reset_seen) begin
+                model_handshake_reset_n = 1'b1;
+            end
+        end else if (!in_reset_seen && !model_core_ready) begin
+            model_core_ready = 1'b1;
+            ready_edge = cfg_edge_number + 1;
+        end
+
+        take_before_last = take_last;
+        take_last = take_now;
+        take_access = {reg_wr, reg_addr, reg_wdata};
+        local_last = local_now;
+
+        // Stress redraws the held bus delays once every bit has landed
+        if (stress_on && {core_write, core_address, core_write_data} == cfg_previous_held) begin
+            set_held_delays(MAP_RANDOM);
+        end
+
         acknowledge_first <= acknowledge_to_port;
         acknowledge_seen <= acknowledge_first;
+        in_reset_first <= in_reset_to_port;
+        in_reset_seen <= in_reset_first;
+        status_first <= core_reset_to_port;
+        status_seen <= status_first;
 
         cfg_previous_ack = reg_ack;
         cfg_previous_req = reg_req;
@@ -444,6 +852,9 @@ module agg_reg_tb;
         cfg_previous_rdata = reg_rdata;
         cfg_previous_held = {core_write, core_address, core_write_data};
         cfg_previous_address = reg_addr;
+        cfg_previous_wr = reg_wr;
+        cfg_previous_status = status_seen;
+        cfg_previous_edge_time = cfg_edge_time;
     end
 
     // Clock gate output may only change on a clk edge
@@ -476,7 +887,10 @@ module agg_reg_tb;
     endtask
 
     // Master. It drops its request when it samples cfg_rst_n low, as the switch's
-    // register master would.
+    // register master would. It takes the level sampled at the edge, since cfg_rst_n may
+    // move between edges.
+    bit port_hung = 1'b0;
+
     task automatic access(input bit write, input [15:0] address, input [31:0] data,
                           output [31:0] read_data, output int latency, output bit completed);
         int waited;
@@ -490,7 +904,7 @@ module agg_reg_tb;
         forever begin
             cfg_edge();
             latency++;
-            if (!cfg_rst_n) begin
+            if (!cfg_previous_reset_n) begin
                 reg_req <= 1'b0;
                 return;
             end
@@ -500,6 +914,7 @@ module agg_reg_tb;
             if (latency > TIMEOUT) begin
                 violation($sformatf("no reg_ack for address %h", address));
                 reg_req <= 1'b0;
+                port_hung = 1'b1;
                 return;
             end
         end
@@ -508,12 +923,13 @@ module agg_reg_tb;
         waited = 0;
         forever begin
             cfg_edge();
-            if (!cfg_rst_n || !reg_ack) begin
+            if (!cfg_previous_reset_n || !reg_ack) begin
                 break;
             end
             waited++;
             if (waited > TIMEOUT) begin
                 violation("reg_ack stuck high");
+                port_hung = 1'b1;
                 return;
             end
         end
@@ -563,6 +979,351 @@ module agg_reg_tb;
         check(ack_rise_edge >= flush_seen_edge, "acknowledge before the flush edge");
     endtask
 
+    // Put the cfg_clk edge that comes ahead edges from now offset ps before a clk rising
+    // edge, by stretching the coming low half. Called just after a cfg_clk edge.
+    task automatic align_cfg(input int offset, input int ahead);
+        longint nominal;
+        longint error;
+        if (!cfg_clk) begin
+            violation("align_cfg called with cfg_clk low");
+        end
+        nominal = cfg_edge_time + longint'(ahead) * longint'(CFG_PERIOD);
+        error = (longint'(CLK_HALF) - longint'(offset) - nominal) % longint'(CLK_PERIOD);
+        cfg_slip = int'((error + longint'(CLK_PERIOD)) % longint'(CLK_PERIOD));
+    endtask
+
+    // A hung port is freed by a sampled cfg reset, so that the next case still runs
+    task automatic recover();
+        cfg_rst_n <= 1'b0;
+        cfg_cycles(4);
+        cfg_rst_n <= 1'b1;
+        cfg_cycles(20);
+        port_hung = 1'b0;
+    endtask
+
+    // cfg_rst_n low from just after cfg_clk edge point of an access until 1 ps after the
+    // clk edge offset ps later, so that no cfg_clk edge samples it
+    task automatic unsampled_reset(input int point, input int offset);
+        repeat (point) cfg_edge();
+        align_cfg(offset, 1);
+        @(posedge cfg_clk);
+        #1;
+        cfg_rst_n <= 1'b0;
+        #(offset);
+        cfg_rst_n <= 1'b1;
+    endtask
+
+    task automatic glitch_case(input bit write, input int point, input int offset);
+        reg [31:0] data;
+        reg [31:0] read_data;
+        int latency;
+        bit completed;
+        data = (write && (offset / 125) % 2 == 1) ? 32'h0000_0300 : 32'h0000_0003;
+        fork
+            access(write, ADDR_MASK + 16'd4, data, read_data, latency, completed);
+            unsampled_reset(point, offset);
+        join
+        cfg_edge();
+        check(completed && read_data == (write ? 32'h0 : data),
+              $sformatf("%s of JOB_MASK[1] with cfg_rst_n low up to the clk edge %0d ps after edge %0d: %s",
+                        write ? string'("write") : string'("read"), offset, point,
+                        completed ? $sformatf("read data %h", read_data) : "no answer"));
+        if (port_hung) begin
+            recover();
+        end
+        if (write) begin
+            read_register(ADDR_MASK + 16'd4, data);
+        end
+    endtask
+
+    // Core write of data to JOB_MASK[1] waiting through a core reset, cut by a cfg reset
+    // whose low level starts 2.0 ns before edge E. The first clk edge with the core reset
+    // register high falls offset ps after E.
+    int release_served_max = -10000;
+    int release_dropped_min = 10000;
+
+    task automatic release_case(input int offset, input int map, input [31:0] data);
+        reg [31:0] read_data;
+        int latency;
+        bit completed;
+        int flushes;
+        int other;
+        longint reset_time;
+        longint release_shift;
+
+        clk_edge();
+        rst_n <= 1'b0;
+        repeat (4) clk_edge();
+        cfg_edge();
+        set_held_delays(map);
+        set_read_delays(map);
+        flushes = flush_count;
+        release_shift = longint'(offset) - longint'(2 * CLK_PERIOD - 1);
+        fork
+            access(1'b1, ADDR_MASK + 16'd4, data, read_data, latency, completed);
+            begin
+                wait (request_seen);
+                cfg_edge();
+                align_cfg(-offset, 2);
+                reset_time = cfg_edge_time + longint'(2 * CFG_PERIOD) + longint'(cfg_slip);
+                fork
+                    begin
+                        #(reset_time + release_shift - longint'($time));
+                        rst_n <= 1'b1;
+                    end
+                    begin
+                        #(reset_time - 2000 - longint'($time));
+                        cfg_rst_n <= 1'b0;
+                        #2001;
+                        cfg_rst_n <= 1'b1;
+                    end
+                join
+            end
+        join
+        cfg_cycles(20);
+
+        other = -1;
+        for (int job = 0; job < 16; job++) begin
+            if (job != 1 && job_mask[32*job +: 32] != 32'h0 && other < 0) begin
+                other = job;
+            end
+        end
+        check(other < 0, $sformatf("cut write of %h to JOB_MASK[1], release at %0d ps, map %0d: JOB_MASK[%0d] is %h",
+                                   data, offset, map, other, (other < 0) ? 32'h0 : job_mask[32*other +: 32]));
+        check(job_mask[63:32] == 32'h0 || job_mask[63:32] == data,
+              $sformatf("cut write of %h to JOB_MASK[1], release at %0d ps, map %0d: JOB_MASK[1] is %h", data, offset, map, job_mask[63:32]));
+        check(flush_count == flushes, $sformatf("cut write of %h to JOB_MASK[1], release at %0d ps, map %0d: %0d flushes",
+                                                data, offset, map, flush_count - flushes));
+        if (job_mask[63:32] == data && offset > release_served_max) begin
+            release_served_max = offset;
+        end
+        if (job_mask[63:32] != data && offset < release_dropped_min) begin
+            release_dropped_min = offset;
+        end
+        if (port_hung) begin
+            recover();
+        end
+        read_register(ADDR_MASK + 16'd4, model_mask[1]);
+    endtask
+
+    // Master whose access meets a cfg reset sampled at edge point, counted from the edge
+    // that samples its request. It keeps to the handshake until then. The reset falls
+    // just after the edge before, or late, 2.0 ns after it.
+    task automatic cut_access(input bit write, input [15:0] address, input [31:0] data, input int point, input bit late);
+        int count;
+        reg_req <= 1'b1;
+        reg_wr <= write;
+        reg_addr <= address;
+        reg_wdata <= data;
+        if (point == 0 && late) begin
+            cfg_rst_n <= #1999 1'b0;
+        end else if (point == 0) begin
+            cfg_rst_n <= 1'b0;
+        end
+        count = 0;
+        forever begin
+            cfg_edge();
+            if (count == point) begin
+                break;
+            end
+            if (reg_ack) begin
+                reg_req <= 1'b0;
+            end
+            count++;
+            if (count == point && late) begin
+                cfg_rst_n <= #1999 1'b0;
+            end else if (count == point) begin
+                cfg_rst_n <= 1'b0;
+            end
+        end
+        reg_req <= 1'b0;
+        cfg_rst_n <= 1'b1;
+    endtask
+
+    // Read of JOB_MASK[2] at the first edge after a one-edge cfg reset that cut a mask
+    // read, a mask write or a zero mask write
+    task automatic cut_case(input int kind, input int point, input int offset, input bit late);
+        reg [31:0] read_data;
+        int latency;
+        bit completed;
+        string name;
+        if (model_mask[1] != CUT_FIRST) begin
+            write_register(ADDR_MASK + 16'd4, CUT_FIRST);
+        end
+        if (model_mask[3] != CUT_THIRD) begin
+            write_register(ADDR_MASK + 16'd12, CUT_THIRD);
+        end
+        align_cfg(offset, 1);
+        case (kind)
+            0: begin
+                name = "read of JOB_MASK[1]";
+                cut_access(1'b0, ADDR_MASK + 16'd4, 32'h0, point, late);
+            end
+            1: begin
+                name = "write to JOB_MASK[1]";
+                cut_access(1'b1, ADDR_MASK + 16'd4, CUT_WRITTEN, point, late);
+            end
+            default: begin
+                name = "zero write to JOB_MASK[3]";
+                cut_access(1'b1, ADDR_MASK + 16'd12, 32'h0, point, late);
+            end
+        endcase
+        access(1'b0, ADDR_MASK + 16'd8, 32'h0, read_data, latency, completed);
+        check(completed && read_data == CUT_SECOND,
+              $sformatf("JOB_MASK[2] read at once after a %s cfg reset at edge %0d of a %s, clk %0d ps after its first edge: %s",
+                        late ? string'("late") : string'("early"), point, name, offset, completed ? $sformatf("read data %h", read_data) : "no answer"));
+        if (port_hung) begin
+            recover();
+        end
+    endtask
+
+    // STATUS read sampled at cfg_clk edge point after the core reset register changes,
+    // with the first of those edges offset ps after the change. The port's synchronizer
+    // samples two edges before the read, so the change shows once the read comes more
+    // than two periods and the wire delay after it.
+    task automatic status_case(input bit assert_reset, input int point, input int offset);
+        reg [31:0] read_data;
+        reg [31:0] expected;
+        int latency;
+        bit completed;
+        longint change_time;
+        int age;
+
+        clk_edge();
+        rst_n <= assert_reset;
+        repeat (16) clk_edge();
+        cfg_edge();
+        align_cfg(-offset, 2);
+        change_time = cfg_edge_time + longint'(2 * CFG_PERIOD) + longint'(cfg_slip) - longint'(offset);
+        fork
+            begin
+                #(change_time - longint'(CLK_PERIOD) + 1 - longint'($time));
+                rst_n <= !assert_reset;
+            end
+            begin
+                repeat (point) cfg_edge();
+                access(1'b0, ADDR_STATUS, 32'h0, read_data, latency, completed);
+            end
+        join
+        age = offset + (point - 1) * CFG_PERIOD;
+        if (age > 2 * CFG_PERIOD + core_reset_delay) begin
+            expected = assert_reset ? STATUS_IN_RESET : STATUS_RUNNING;
+        end else begin
+            expected = assert_reset ? STATUS_RUNNING : STATUS_IN_RESET;
+        end
+        if (age != 2 * CFG_PERIOD + core_reset_delay) begin
+            check(completed && read_data == expected,
+                  $sformatf("STATUS %0d ps after the core reset register %s gave %h, expected %h",
+                            age, assert_reset ? "fell" : "rose", read_data, expected));
+        end
+    endtask
+
+    // Stress: random accesses beside random cfg_rst_n and rst_n pulses
+    int stress_accesses = 0;
+    int stress_cut = 0;
+    int stress_sampled = 0;
+    int stress_unsampled = 0;
+    int stress_core_pulses = 0;
+
+    task automatic stress_master(input int end_edge);
+        reg [15:0] address;
+        reg [31:0] value;
+        int latency;
+        bit completed;
+        bit write;
+        int choice;
+        while (cfg_edge_number < end_edge) begin
+            choice = $urandom_range(0, 12);
+            if (choice < 6) begin
+                address = ADDR_MASK + 16'(4 * $urandom_range(0, 15));
+            end else if (choice < 8) begin
+                address = ADDR_COUNT + 16'(4 * $urandom_range(0, 5));
+            end else if (choice < 10) begin
+                address = 16'(4 * $urandom_range(0, 1));
+            end else if (choice < 11) begin
+                address = CORE_SPARE[$urandom_range(0, 11)];
+            end else if (choice < 12) begin
+                address = LOCAL_SPARE[$urandom_range(0, 7)];
+            end else begin
+                address = 16'($urandom);
+            end
+            write = ($urandom_range(0, 1) == 1);
+            access(write, address, (write && $urandom_range(0, 3) == 0) ? 32'h0 : $urandom, value, latency, completed);
+            stress_accesses++;
+            if (!completed) begin
+                stress_cut++;
+            end
+            if (completed) begin
+                if (write) begin
+                    check(value == 32'h0, $sformatf("stress write to %h gave %h", address, value));
+                end else if (address == ADDR_ID) begin
+                    check(value == ID_VALUE, "stress read of ID");
+                end else if (address == ADDR_STATUS) begin
+                    check((value & ~32'h1) == STATUS_RUNNING, $sformatf("stress read of STATUS gave %h", value));
+                end else if (address < 16'h0100) begin
+                    check(value == 32'h0, $sformatf("stress read of %h gave %h", address, value));
+                end else begin
+                    check(value == serve_read_value, $sformatf("stress read of %h gave %h, the model %h", address, value, serve_read_value));
+                end
+            end
+            if (port_hung) begin
+                recover();
+            end
+            cfg_cycles($urandom_range(0, 2));
+        end
+    endtask
+
+    // Sampled pulses change within the 2.0 ns input delay after an edge. Unsampled ones
+    // lie between two edges.
+    task automatic stress_cfg_resets(input int end_edge);
+        int choice;
+        int start;
+        while (cfg_edge_number < end_edge) begin
+            cfg_edge();
+            choice = $urandom_range(0, 79);
+            if (choice == 0) begin
+                stress_sampled++;
+                #($urandom_range(1, 1999));
+                cfg_rst_n <= 1'b0;
+                repeat ($urandom_range(1, 6)) @(posedge cfg_clk);
+                #($urandom_range(1, 2000));
+                cfg_rst_n <= 1'b1;
+            end else if (choice == 1) begin
+                stress_unsampled++;
+                start = $urandom_range(1, 3000);
+                #(start);
+                cfg_rst_n <= 1'b0;
+                #($urandom_range(1, 3997 - start));
+                cfg_rst_n <= 1'b1;
+            end
+        end
+    endtask
+
+    task automatic stress_core_resets(input int end_edge);
+        while (cfg_edge_number < end_edge) begin
+            clk_edge();
+            if ($urandom_range(0, 399) == 0) begin
+                stress_core_pulses++;
+                #($urandom_range(1, 549));
+                rst_n <= 1'b0;
+                repeat ($urandom_range(1, 40)) @(posedge clk);
+                #($urandom_range(1, 550));
+                rst_n <= 1'b1;
+            end
+        end
+    endtask
+
+    task automatic print_figures();
+        for (int i = 0; i < FIGURES; i++) begin
+            if (figure_count[i] > 0) begin
+                $display("figure reg_ack edges, %s: %0d to %0d over %0d accesses (minimum at %0t ps, maximum at %0t ps)",
+                         figure_name(i), figure_min[i], figure_max[i], figure_count[i], figure_min_time[i], figure_max_time[i]);
+            end
+        end
+        $display("figure STATUS.CORE_RESET age: stale up to %0d ps, fresh from %0d ps after the core reset register (wire %0d ps)",
+                 status_stale_max, status_fresh_min, core_reset_delay);
+    endtask
+
     task automatic count_gated(input bit enable, input bit test_enable, input int cycles);
         int start;
         @(negedge clk);
@@ -582,6 +1343,7 @@ module agg_reg_tb;
     int latency;
     bit completed;
     int start_rises;
+    int stress_end;
 
     initial begin
         cfg_edge();
@@ -716,7 +1478,14 @@ module agg_reg_tb;
         cfg_rst_n <= 1'b1;
         access(1'b0, ADDR_MASK + 16'd8, 32'h0, value, latency, completed);
         check(completed && value == pattern[2], "write dropped by an early cfg reset");
-        check(load_edge == cfg_release_edge, "core access loaded on the first edge out of cfg reset");
+
+        // The port takes a core access only once the core side has shown its handshake
+        // reset and release, at most 8 edges after the release of a one-edge cfg reset
+        // with 1250 ps crossing wires. It can be sooner when the synchronizer still shows
+        // the reset before, as here after the local read's reset.
+        check(load_edge == ready_edge && ready_edge > cfg_release_edge && ready_edge <= cfg_release_edge + 8,
+              $sformatf("core access loaded at edge %0d, first edge allowed after the reset handshake %0d, release at %0d",
+                        load_edge, ready_edge, cfg_release_edge));
 
         // cfg reset under reg_ack of a core write: the write stands
         reg_req <= 1'b1;
@@ -888,6 +1657,81 @@ module agg_reg_tb;
         repeat (4) clk_edge();
         check(gated_rises - start_rises == 1, "enable changed while clk is high passes one edge");
 
+        // Unsampled cfg_rst_n level during a core read and a core write
+        begin_section("unsampled cfg reset");
+        write_register(ADDR_MASK + 16'd4, 32'h0000_0003);
+        for (int write = 0; write < 2; write++) begin
+            for (int point = 0; point < 12; point++) begin
+                for (int step = 0; step < 32; step++) begin
+                    glitch_case(write == 1, point, 62 + 125 * step);
+                end
+            end
+        end
+
+        // cfg reset of a write waiting through a core reset, around the release
+        begin_section("cfg reset at core reset release");
+        for (int step = 0; step <= 44; step++) begin
+            for (int map = MAP_RISING; map <= MAP_FALLING; map++) begin
+                release_case(-1500 + 125 * step, map, 32'h0000_0003);
+                release_case(-1500 + 125 * step, map, 32'h8000_0003);
+            end
+        end
+        set_held_delays(MAP_RISING);
+        set_read_delays(MAP_RISING);
+        $display("cut write took effect at release offsets up to %0d ps and was dropped from %0d ps",
+                 release_served_max, release_dropped_min);
+
+        // Acknowledge of a cut access against the next access
+        begin_section("cut access acknowledge");
+        write_register(ADDR_MASK + 16'd8, CUT_SECOND);
+        for (int kind = 0; kind < 3; kind++) begin
+            for (int point = 0; point < 15; point++) begin
+                for (int step = 0; step < 10; step++) begin
+                    cut_case(kind, point, 62 + 125 * step, 1'b0);
+                    cut_case(kind, point, 62 + 125 * step, 1'b1);
+                end
+            end
+        end
+
+        // STATUS.CORE_RESET against the core reset register
+        begin_section("status age");
+        for (int assert_reset = 0; assert_reset < 2; assert_reset++) begin
+            for (int point = 1; point <= 4; point++) begin
+                for (int step = 0; step < 32; step++) begin
+                    status_case(assert_reset == 1, point, 62 + 125 * step);
+                end
+            end
+        end
+        clk_edge();
+        rst_n <= 1'b1;
+        cfg_cycles(4);
+
+        // Random resets of both kinds under random accesses
+        begin_section("stress");
+        stress_end = cfg_edge_number + 4000;
+        stress_on = 1'b1;
+        fork
+            stress_master(stress_end);
+            stress_cfg_resets(stress_end);
+            stress_core_resets(stress_end);
+        join
+        stress_on = 1'b0;
+        $display("stress: %0d accesses, %0d cut, %0d sampled and %0d unsampled cfg_rst_n pulses, %0d rst_n pulses",
+                 stress_accesses, stress_cut, stress_sampled, stress_unsampled, stress_core_pulses);
+        cfg_rst_n <= 1'b1;
+        rst_n <= 1'b1;
+        cfg_cycles(30);
+        set_held_delays(MAP_RISING);
+        set_read_delays(MAP_RISING);
+        for (int j = 0; j < 16; j++) begin
+            read_register(ADDR_MASK + 16'(4 * j), model_mask[j]);
+        end
+        for (int k = 1; k <= 6; k++) begin
+            read_counter(k, value);
+        end
+
+        end_section();
+        print_figures();
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) begin
             $fatal(1, "agg_reg_tb failed");
@@ -898,6 +1742,7 @@ module agg_reg_tb;
     initial begin
         #5ms;
         violation("time limit");
+        end_section();
         $display("%0d passed, %0d failed", passed, failed);
         $fatal(1, "agg_reg_tb did not finish");
     end
