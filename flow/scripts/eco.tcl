@@ -148,78 +148,6 @@ foreach swap $macro_swaps {
 # a port left without one is buffered here.
 set port_buffers [buffer_output_ports $block ECO]
 
-# Scan-out gates far from their ports
-# The chain order puts each scan_out gate beside its chain's last flop, so a
-# chain that ends far from its port carries scan_en through the gate and a
-# repeated wire to the port. The Liberty model's minimum delay of that arc
-# grows with the repeated wire: in R18 chain 15, which ends on the register
-# port at the north edge, had its gate 301 um from scan_out[15] and the SS
-# model read 11.2 ps more than the block's STA (limit 10). A gate more than
-# scan_gate_reach_um from its port therefore moves beside the port's buffer,
-# takes scan_en from the port's input buffer, and the repeaters between gate
-# and port are removed. The long wire then lies between the last flop and
-# the gate, outside the scan_en arc, and the repair below buffers it.
-set scan_gate_reach_um 200.0
-set dbu_per_um [$block getDbUnitsPerMicron]
-set scan_en_root [[[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst] findITerm Y]
-set scan_en_root [$scan_en_root getNet]
-set moved_scan_gates 0
-foreach gate [$block getInsts] {
-    if {![regexp {^scan_out([0-9]+)_gate$} [$gate getName] -> chain]} {
-        continue
-    }
-    set port [$block findBTerm "scan_out\[$chain\]"]
-    set port_box [$port getBBox]
-    lassign [$gate getLocation] gate_x gate_y
-    set reach [expr {(abs($gate_x - [$port_box xMin]) + abs($gate_y - [$port_box yMin])) / double($dbu_per_um)}]
-    if {$reach <= $scan_gate_reach_um} {
-        continue
-    }
-
-    # Repeaters from the gate to the port's buffer
-    set net [[$gate findITerm Y] getNet]
-    set repeaters {}
-    set repeater_nets {}
-    while {1} {
-        set load ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend load $iterm
-            }
-        }
-        if {[llength $load] != 1 || [llength [$net getBTerms]] != 0} {
-            error "ECO: scan_out$chain: net [$net getName] has [llength $load] loads and [llength [$net getBTerms]] ports"
-        }
-        set load_inst [$load getInst]
-        if {[string match port_buffer_* [$load_inst getName]]} {
-            break
-        }
-        if {![string match BUF* [[$load_inst getMaster] getName]]} {
-            error "ECO: scan_out$chain: [$load_inst getName] between gate and port is not a buffer"
-        }
-        lappend repeaters $load_inst
-        lappend repeater_nets $net
-        set net [[$load_inst findITerm Y] getNet]
-    }
-    set port_buffer $load_inst
-
-    [$gate findITerm Y] disconnect
-    foreach repeater $repeaters {
-        odb::dbInst_destroy $repeater
-    }
-    foreach repeater_net $repeater_nets {
-        odb::dbNet_destroy $repeater_net
-    }
-    [$gate findITerm Y] connect $net
-    [$gate findITerm B] disconnect
-    [$gate findITerm B] connect $scan_en_root
-    $gate setLocation {*}[$port_buffer getLocation]
-    $gate setPlacementStatus PLACED
-    incr moved_scan_gates
-    puts [format "ECO: scan_out%d gate moved %.1f um to %s, %d repeaters removed, scan_en from %s" \
-        $chain $reach [$port_buffer getName] [llength $repeaters] [$scan_en_root getName]]
-}
-
 # Hold margin at FF
 # A flat analysis of the switch times hold inside a copy a few ps worse than
 # the block alone: scripts/flat_column.tcl measured the change on two copies
@@ -262,7 +190,7 @@ set hold_slow_worst [expr {[sta::worst_slack_scene [sta::find_scene slow] min] *
 set hold_fast_worst [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e12}]
 set slew_violations [sta::max_slew_violation_count]
 set cap_violations [sta::max_capacitance_violation_count]
-set repair [expr {$moved_scan_gates > 0 || $setup_worst < $setup_target_ps || $hold_slow_worst < 0 || $hold_fast_worst < $hold_target_ps ||
+set repair [expr {$setup_worst < $setup_target_ps || $hold_slow_worst < 0 || $hold_fast_worst < $hold_target_ps ||
                   $slew_violations > 0 || $cap_violations > 0}]
 puts [format "ECO round %d: routed setup %.1f ps, hold %.1f ps at SS and %.1f ps at FF (target %.1f), %d slew and %d capacitance violations, %d clock leaves over %.0f ps at TT, %d macro pin buffers slowed, repair %s" \
     $eco_round $setup_worst $hold_slow_worst $hold_fast_worst $hold_target_ps $slew_violations $cap_violations \
