@@ -53,7 +53,7 @@ outcome on the design as it stands, with the run that gave it.
        served edge and the lost beats are stated in ``interface.rst``. The
        switch resets its egress header queue with ``rst_n``.
      - bench ``reset_core``, ``review``
-     - bench passes (R05); the reset crossing check passes on the routed netlist (R05)
+     - bench passes (R05, R18); the crossings check passes on the routed netlist (R18)
    * - DR-5
      - Stage 1 of the adder starts from a macro output, so an even split of
        the adder misses stage 1 by about 150 ps.
@@ -82,11 +82,13 @@ outcome on the design as it stands, with the run that gave it.
      - The core raises the acknowledge of a mask write and ``rst_n`` falls
        0.3 ns later, cutting the acknowledge to one core cycle.
      - medium
-     - The core side of the handshake is reset by ``cfg_rst_n`` through a
-       synchronizer, never by ``rst_n``, and serves only while the core is
-       out of reset.
+     - The core side of the handshake is never reset by ``rst_n`` and serves
+       only while the core is out of reset. It is reset from a ``cfg_clk``
+       register of the sampled ``cfg_rst_n`` level through a synchronizer,
+       shows that reset back to the port, and the port takes no core access
+       until the core side is out of it again.
      - bench ``reset_core``, ``review``; register unit test
-     - bench and register unit test pass (R05); reset crossing passes (R05)
+     - bench passes (R18), register unit test passes (213691d); crossings check passes on the routed netlist (R18)
    * - DR-9
      - If DC is split, the slot-table write lands a cycle after the next
        block's read at d = 2, which then allocates the key a second time.

@@ -331,7 +331,8 @@ Arithmetic
 
 A BF16 value is widened to FP32 exactly. A subnormal input (exponent zero,
 fraction non-zero) is flushed to zero of its sign. An allocation starts the
-sums at -0.0, so the first block's values are stored exactly as widened.
+sums at -0.0, so the first block's values are stored exactly as widened,
+except that a NaN becomes 0x7FC0_0000.
 
 Sums are IEEE 754 binary32 additions with round to nearest even, applied in
 arrival order. A result below 2^-126 in magnitude becomes zero with the sign
@@ -380,11 +381,14 @@ master then drops ``reg_req`` and the block drops ``reg_ack``. The master
 may raise the next request once ``reg_ack`` is low. ``reg_rdata`` is loaded
 when ``reg_ack`` rises (zero after a write) and holds its value otherwise.
 
-Addresses below 0x0100 are served on the ``cfg_clk`` side, in a few
-``cfg_clk`` cycles. Addresses from 0x0100 up reach the core through a
-crossing with two-flop synchronizers on the request and acknowledge levels,
-which takes about ten ``cfg_clk`` cycles. An address that is not listed
-reads zero and ignores writes.
+Addresses below 0x0100 are served on the ``cfg_clk`` side and raise
+``reg_ack`` at the edge that samples ``reg_req`` high. Addresses from 0x0100
+up reach the core through a crossing with two-flop synchronizers on the
+request and acknowledge levels. They raise ``reg_ack`` at most 7 ``cfg_clk``
+edges after that edge, or after the core leaves reset, whichever comes
+later. After a configuration reset the bound is 18 edges from the last edge
+that samples ``cfg_rst_n`` low. An address that is not listed reads zero and
+ignores writes.
 
 .. list-table::
    :header-rows: 1
@@ -401,7 +405,8 @@ reads zero and ignores writes.
    * - 0x0004
      - ``STATUS``
      - RO
-     - bit 0 ``CORE_RESET``: 1 while the core is in reset. Bits 11:8:
+     - bit 0 ``CORE_RESET``: 1 while the core is in reset, two to three
+       ``cfg_clk`` cycles late. Bits 11:8:
        ``LANES`` (8). Other bits zero.
    * - 0x0100 + 4j
      - ``JOB_MASK[j]``, j = 0 to 15
@@ -453,9 +458,10 @@ key, which is a duplicate by its bitmap and is answered with a result
 Writing zero ends the job. Three core edges after *w* every slot and shadow
 of job *j* is dropped, and only then is the write acknowledged. Blocks of
 job *j* sampled before *w* are still looked up and answered normally, but
-whatever they leave in the table is dropped at *w + 3*. Until then a block
-of another job can still evict a slot of job *j*, and its evict beat then
-carries job *j*'s partial sums as usual. A job number can be
+whatever they leave in the table is dropped at *w + 3*. A block of another
+job sampled before *w + 3* may or may not still see a slot of job *j*, and if
+it evicts one, its evict beat carries job *j*'s partial sums as usual. One
+sampled at *w + 3* or later does not see it. A job number can be
 reused by writing zero and then the new mask: the new job starts with no
 partial sums and no shadows.
 
@@ -471,11 +477,14 @@ When ``rst_n`` is sampled low at edge *k*:
 
 * ``beat_valid`` is low from edge *k+1* until beats of new blocks come.
 * Blocks sampled at edge *k-8* or later return no beat. Blocks sampled at
-  *k-9* or earlier return theirs normally. The switch must therefore reset
-  its egress header queue with ``rst_n``.
+  *k-9* or earlier return theirs normally. The beat of the block sampled at
+  *k-9* is not counted. The switch must therefore reset its egress header
+  queue with ``rst_n``.
 * A block presented while ``rst_n`` is sampled low is ignored.
-* Every slot and shadow, every job mask and every counter is cleared, and
-  ``STATUS.CORE_RESET`` reads 1 a few ``cfg_clk`` cycles later.
+* Every slot and shadow, every job mask and every counter is cleared.
+  ``STATUS.CORE_RESET`` is certain to show a core reset when ``rst_n`` is
+  sampled low at 8 or more edges in a row, and can miss a shorter one. After
+  any core reset every job mask reads zero.
 * The register port keeps running. An access to an address from 0x0100 up
   waits while the core is in reset and is served once it is out. An access
   that the core has already served when the reset comes completes normally
@@ -493,7 +502,8 @@ ignored while it stays low. The core keeps running, and its table, masks
 and counters are kept. An access that was in flight may or may not have
 taken effect, and a write either takes effect entirely or not at all. The
 first request served is one that is high at the first edge that samples
-``cfg_rst_n`` high.
+``cfg_rst_n`` high. A level of ``cfg_rst_n`` that no ``cfg_clk`` edge samples
+changes nothing.
 
 Timestamp and scan
 ------------------

@@ -282,12 +282,32 @@ Clocks and resets
 ``clk`` runs the whole core. ``cfg_clk`` runs the register port only. The job
 masks and the counters live in the core and are reached through a four-phase
 level handshake, with two-flop synchronizers on the request and on the
-acknowledge, and address, data and read data held in registers while the
-level is up. The core's own reset never touches the core side of this
-handshake: that side is reset by ``cfg_rst_n`` brought into ``clk`` through a
-synchronizer, and it serves a request only while the core is out of reset
-(DR-8). So a core reset never cuts an acknowledge short, and a core register
-access waits while the core is in reset.
+acknowledge. The write flag, address, write data and read data are held in
+registers that change only when an access is taken or served, never at a
+reset, so the core serves a cut access whole or not at all.
+
+The core's own reset never touches the core side of this handshake, which
+serves a request only while the core is out of reset (DR-8). A core reset
+therefore never cuts an acknowledge short, and a core register access waits
+while the core is in reset. The core side is reset instead from a ``cfg_clk``
+register of the ``cfg_rst_n`` level that the port samples, brought into
+``clk`` through a synchronizer. That register stays low until the core side
+shows its reset back to the port through a second synchronizer, and the port
+takes no core access until the core side has shown its release as well. A
+``cfg_rst_n`` level that no ``cfg_clk`` edge samples therefore changes
+nothing, and an acknowledge of a cut access has been cleared and has left
+the port's synchronizer before a new request can see it.
+
+A core register access takes at most 7 ``cfg_clk`` edges from the edge that
+samples ``reg_req`` to the edge that raises ``reg_ack``. The port loads the
+access and raises the request at the next edge, the request crosses within
+1250 ps, and the core serves it after two or three ``clk`` edges of
+synchronizer (three edges more for the flush of a zero write). The
+acknowledge crosses back within 1250 ps and takes two or three ``cfg_clk``
+edges of synchronizer. After a configuration reset the port takes the
+access only once the reset has crossed to the core side and its release has
+come back, at most 11 edges after the last edge that samples ``cfg_rst_n``
+low, so the bound there is 18 edges.
 
 Both resets are synchronous inputs, timed like the interface beside them
 (DR-4). ``rst_n`` is registered once into the core reset register, which
@@ -567,12 +587,16 @@ What they found and what had to be decided:
 RTL freeze
 ----------
 
-The RTL is frozen at commit fbf6131, the last commit that changed ``rtl/``.
-Coverage (100% of lines and branches) and the mutation check run in CI from
-commit f378139 on. From here an RTL change needs a reason from a report, a
-review finding or a failing test, and the commit that makes it names that
-reason. Review finding OWN-3 (hash reach) was such a reason. It was measured
-on the reference model and the hash pair was kept (``doc/design_review.rst``).
+The RTL was frozen at commit fbf6131. Coverage (100% of lines and branches)
+and the mutation check run in CI from commit f378139 on. From there an RTL
+change needs a reason from a report, a review finding or a failing test, and
+the commit that makes it names that reason. Review finding OWN-3 (hash reach)
+was such a reason. It was measured on the reference model and the hash pair
+was kept (``doc/design_review.rst``). The register crossing changed at
+a4077f4 for two failing cases of the register unit testbench, a ``cfg_rst_n``
+level that no ``cfg_clk`` edge samples and a configuration reset that cleared
+the held access under the core, and a comment of ``agg_reg_port`` at 213691d.
+No other commit has changed ``rtl/`` since fbf6131.
 
 Integration
 -----------
@@ -585,9 +609,11 @@ its software must keep:
   block cannot tell a late retransmit of one round from a block of the next.
   Alternating a chunk's index between two values from one iteration to the
   next is enough.
-* Every evicted partial and every result of a key reaches the end-host,
-  which completes a key only when a beat arrives, never on a mask write
-  alone.
+* Every evicted partial and every result of a key reaches the end-host.
+  The end-host completes a key only when an evicted partial of that key, or
+  a forward of one of its peers in the mask, arrives. It drops a forward of
+  a peer outside the mask, which completes nothing, and a mask write alone
+  completes nothing either.
 * After a mask is narrowed, a result can hold the contribution of a peer
   that was removed. Its bitmap says which peers are in the sum.
 * The egress header queue must be reset with ``rst_n``, because blocks in
@@ -596,10 +622,10 @@ its software must keep:
 The Liberty models at SS, TT and FF carry the block's own arcs, with the
 clock tree inside them and without OCV derates, because the switch's STA
 applies its own derates to them. A Liberty arc cannot hold a bound that
-ignores clock latency, so the switch must apply three bounds of the block's
-SDC again on its pins, each with ``-ignore_clock_latency``: 3250 ps from
-``cfg_rst_n`` to ``clk``, 1250 ps from ``scan_en`` to ``cfg_clk`` with no
-hold check, and 2500 ps from ``scan_en`` to ``scan_out[15]``. The models are
+ignores clock latency, so the switch must apply two bounds of the block's
+SDC again on its pins, each with ``-ignore_clock_latency``: 1250 ps from
+``scan_en`` to ``cfg_clk`` with no hold check, and 2500 ps from ``scan_en``
+to ``scan_out[15]``. The models are
 written without the SDC's drivers and output loads, so the switch times its
 own.
 

@@ -93,8 +93,8 @@ check-floorplan-selftest: $(OWN_PLACED) scripts/check_floorplan.tcl tests/cases/
 # The TT model, without its reg_ack pin, and the TT SDC stand in for the SS
 # ones. The clock-to-output arcs are then off by the difference between the
 # corners, about 150 ps, far beyond what the right model shows. A second run
-# gives the model an SDC without the cfg_rst_n bound, which the check must
-# refuse rather than compare that port with its bound left in. A third takes
+# gives the model an SDC without the scan_en to scan_out[15] bound, which the
+# check must refuse rather than compare that port with its bound left in. A third takes
 # the early rise-only and fall-only groups out of the SS model, so that the
 # outputs keep only their late arcs and the early arrivals come out late by
 # the spread between the analyses (22 ps at SS in R06).
@@ -140,7 +140,7 @@ liberty-accuracy-selftest: $(LIBERTY_DB) $(LIBERTY_SPEF) $(LIBERTY_MODELS) scrip
 	awk '$$1 == "output_min" && $$3 > 10 { print; caught = 1 } END { exit !caught }' \
 		$(OWN_BUILD)/liberty_selftest/late_only.log
 	grep -q '^liberty_accuracy: FAIL' $(OWN_BUILD)/liberty_selftest/late_only.log
-	@echo "liberty-accuracy-selftest: the TT model without reg_ack, an SDC without the cfg_rst_n bound and a model without early arcs were caught"
+	@echo "liberty-accuracy-selftest: the TT model without reg_ack, an SDC without the scan_en to scan_out[15] bound and a model without early arcs were caught"
 
 # Setup slack of the accumulate loop and of the macro read data to the east
 # pins, on the final database with sign-off's SS parasitics
