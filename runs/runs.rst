@@ -197,3 +197,21 @@ ps, area is standard cells plus macros.
      - 0
      - 0
      - 30,400
+   * - R18
+     - a4077f4 (register crossing mended), clean clone, empty build folder
+     - sign-off: SIGNOFF PASS; ``make signoff`` fails on the Liberty models only (11.2 / 10.7 / 10.2 ps against 10, ``scan_en`` to ``scan_out[15]``) (``runs/r18_r19_crossing.rst``)
+     - +25.7
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 30,300
+   * - R19
+     - 2d57b26 on a copy of R18's build (ECO moves chain 15's scan-out gate to its port), reverted at 1e08e88
+     - sign-off: SIGNOFF FAIL on slew (469 ps at ``scan_out15_gate/A``, SS); models within 6.5 / 5.7 / 6.5 ps (``runs/r18_r19_crossing.rst``)
+     - +26.0 (ECO)
+     - 0
+     - +9.6 (FF, ECO)
+     - 0
+     - 0
+     - 30,300

@@ -7,114 +7,94 @@ returns exactly one 608-bit beat per block after a fixed latency of 10
 cycles. It is hardened on ASAP7 as a flat macro with eight SRAM macros at
 800 MHz, and the switch places 32 copies in two columns.
 
-![Routed layout, run R16](runs/r16_final.png)
+![Routed layout, run R18](runs/r18_final.png)
 
-The design is **signed off**: release 1.2. Run R17, one `make signoff
-SIGNOFF_ARGS=--record` from a clean clone of commit 616f072 with an empty
-build folder (8 threads in every stage, RTL frozen at fbf6131), gives
-SIGNOFF PASS on `prion_agg` in both modes: 28 checks pass, none fails and
-none is pending (the record check is not applicable in a run that writes
-the record). Every own target script passes on the same final database, the
-clock report and the flat timing of two copies in a column included
-(`runs/r17_release.rst`). R17 repeats release 1.2's run R16 to the file:
-the same `runs/signoff.csv`, final netlist, routed DEF, Liberty views and
-LEF, and a GDS that klayout's `strmcmp` finds equal. R16
-(`runs/r16_release.rst`) had taken R15's build folder on from its routed
-database. The release run, `signoff run signoff/prion_agg.toml --release`
-on R16's build at the release commit, gives SIGNOFF PASS with 29 checks
-passed.
+The design is **signed off** at run R18: one `make signoff
+SIGNOFF_ARGS=--record` from a clean clone of commit a4077f4 with an empty
+build folder (8 threads in every stage) gives SIGNOFF PASS on `prion_agg` in
+both modes, 28 checks passed, none failed and none pending
+(`runs/r18_r19_crossing.rst`). R18 lays out the mended register crossing
+(issue 29 below). Every own target script passes on R18's final database
+except one: the Liberty models are within 11.2 / 10.7 / 10.2 ps of the
+block's STA at SS / TT / FF against a limit of 10, all on the minimum delay
+from `scan_en` to `scan_out[15]`, so **the models' accuracy requirement is
+not met** by R18 (open, below). The head of the tree builds R18: its RTL
+differs from a4077f4 only in a comment, with a synthesized netlist byte for
+byte R18's, and its flow is a4077f4's.
 
-Release 1.2 is commit fe1f6db (tag `v1.2`): commit 8ac4e4b with the figures
-that R16 wrote to `runs/signoff.csv`, which R17 wrote again unchanged. Release 1.1 is commit 9df9a16 (tag
-`v1.1`, run R13) and release 1.0 commit b3b063d (tag `v1.0`, run R12); both
-stay buildable from their tags.
+What changed from release 1.2 (issue 29): the core side of the register
+port's handshake was reset by `cfg_rst_n` straight from its pin through a
+`clk` synchronizer, so a low level that no `cfg_clk` edge sampled could hang
+the port or make a read return zero, and a configuration reset cleared the
+held write flag, address and data while the core could still take them. The
+core side is now reset from a `cfg_clk` register of the sampled level, which
+stays low until the core side shows its reset back, and the port takes no
+core access until the core side has shown its release. The held buses change
+only when an access is taken or served. The SDCs lose the 3250 ps bound
+from `cfg_rst_n` into `clk`, and the switch has two bounds to apply again
+instead of three (`doc/spec.rst`, Integration).
 
-What changed from 1.1, and why (issue 20): release 1.1 had 5,987 hold
-buffers among its 78,230 cells, most of them on scan chain links that
-joined flops on different clock leaves (about 38% of all links), whose
-clock arrivals move apart once the tree is routed. Release 1.2 reorders the
-16 chains after the tree by clock leaf and place
-(`flow/scripts/chain_order.tcl`), which leaves 4.6% of the links across
-leaves. The first order cost setup at SS at global route, because a scan
-link on a bypass flag's output loaded a net that drives the lanes' critical
-paths and hold repair then put a buffer ahead of its functional loads
-(`runs/r14_chain_order.rst`, `runs/r15_release.rst`). Registers near the
-setup bar now drive their scan link through a buffer of their own, and
-their output nets are closed to hold repair (`flow/scripts/scan_branches.tcl`,
-`flow/scripts/hold_guard.tcl`); global route repairs setup to 35 ps and the
-ECO to 25 ps whenever the routed database is under 20 ps. The ECO also
-slows a macro clock pin that comes more than 76 ps ahead of the latest sink
-at SS with a smaller pin buffer (`flow/scripts/macro_clock_skew.tcl`),
-since R15 missed the 80 ps skew limit by 1.7 ps on one macro pin. Against
-1.1 (R13): 2,936 hold buffers (5,987), 75,176 cells (78,230), 10,666.6 um2
-of cell area (10,890), 82.101 mW at TT (82.335), setup at SS +35.1 ps
-(+22.3), hold at FF +10.1 ps (+9.5), clock skew at SS 75.2 ps (77.2).
-`make handoff` adds the scan chain view, `prion_agg.scan`.
-
-Release 1.1 (from 1.0): the block keeps at least 6 ps of hold slack at FF
-on its own (`doc/spec.rst`, Hold margin), since the switch may time the
-copies flat and the sign-off tool's notes report hold inside a block 4 to
-6 ps worse there than alone. `make flat-column`, run by `make signoff`,
-times two copies flat with a switch clock feed: on the netlists of 1.0,
-1.1 and 1.2 it reads the paths inside a copy 0.0 ps different from the
-block alone (`doc/integration.rst`, Flat timing of a column).
-
-What stays open is listed under Status below: three mutants that a bench run
-cannot reach, figures that rest on estimates (the SRAM macros' Liberty is
-typical only, LVS traces metal without a device deck), and parts of issue
-20's first item (see Status).
+Release 1.2 is commit fe1f6db (tag `v1.2`, run R16, with R17 from an empty
+folder giving the same files), release 1.1 commit 9df9a16 (tag `v1.1`, run
+R13) and release 1.0 commit b3b063d (tag `v1.0`, run R12); each stays
+buildable from its tag. R18 is not a release: no release run was made on it
+and no tag set, since its models miss their bar. Release 1.2 reordered the
+scan chains by clock leaf (`runs/r16_release.rst`), and release 1.1 keeps 6
+ps of hold at FF for the switch's flat analysis (`doc/spec.rst`, Hold
+margin).
 
 ## Targets and results
 
-Figures are from R16 (`runs/r16_release.rst`, release 1.2) unless the row
-names another run; R17 (`runs/r17_release.rst`), built from an empty
-folder, gives every one of them again. Timing is from `signoff` on the routed database with
-its own extraction; SRAM figures rest on the macros' typical-only Liberty
-with a 10% derate and are estimates. R13 is release 1.1.
+Figures are from R18 (`runs/r18_r19_crossing.rst`) unless the row names
+another run; R16 is release 1.2. Timing is from `signoff` on the routed
+database with its own extraction; SRAM figures rest on the macros'
+typical-only Liberty with a 10% derate and are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, `func`, SS | >= 0 (release 1.2: >= +20 ps) | +35.1 ps (TT +308.0, FF +429.6 ps); R13 +22.3 ps | R16 |
-| Hold, `func` and `shift` | >= 0 at every corner | SS +36.6, TT +20.6, FF +10.1 ps | R16 |
-| Hold margin at FF, block alone (specification) | >= 6 ps, and >= the flat change + 2 ps | +10.1 ps; flat change 0.0 ps | R16 |
-| Flat column of two copies (own script) | hold and setup >= 0 inside both copies and on the link, SS and FF, both modes | hold at FF +10.1 ps inside, +144.7 ps on the link | R16 |
-| Setup, `shift` (200 MHz), SS | >= 0 | +2,518.6 ps | R16 |
-| Slew, every corner | <= 320 ps | SS 282.3, TT 221.6, FF 220.4 ps | R16 |
-| Throughput (bench workload) | >= 102.4 Gb/s | 102.40 Gb/s | R16 (bench) |
-| Latency (bench workload) | <= 12 cycles | 10 | R16 (bench) |
-| Clock insertion, SS / TT / FF (own script) | <= 350 ps | 330.6 / 264.0 / 228.5 ps | R16 |
-| Clock skew, SS / TT / FF (own script) | <= 80 ps | 75.2 / 58.1 / 50.6 ps (R15: 81.7 at SS) | R16 |
-| Clock pin slew at TT | <= 60 ps | 52.6 ps | R16 |
-| Outline | 1.5:1, 53% starting utilization, die at most 56,688 um2 | 291.6 x 194.4 um (56,687 um2), 53.8% as routed | R16 |
-| Signal layers | M1 to M7 | M2 to M7 (M1 pin access), no router violation | R16 |
-| SLVT share (own script) | <= 35% of cells | 28.0% | R16 |
-| Scan chain links across clock leaves (own script, release 1.2) | <= 10% | 4.6% (529 of 11,605); R13 about 38% | R16 |
-| Hold buffers (release 1.2) | <= 3,500 | 2,936; R13 5,987 | R16 |
-| Static IR drop | <= 3% per rail | VDD 0.87%, VSS 0.50% | R16 |
-| Power (workload, TT) | (reported) | 82.10 mW (R13: 82.34 mW) | R16 |
-| DRC, LVS | no class beyond a stock block's | pass; LVS by tracing (no device deck) | R16 |
-| Scan (own script) | 16 chains, every flop a scan flop | 16 of 16 chains shift, 11,621 flops | R16 |
-| Four-state reset (own script) | no unknown control output | passes | R16 |
-| Coverage | 90% lines and branches | 100% and 100% | R16 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | R16 |
-| Liberty models vs. routed STA (own script) | within 10 ps | 9.2 / 8.3 / 8.0 ps at SS / TT / FF, estimates (R13: 6.7 / 5.0 / 5.6) | R16 |
-| Cells | about 50,000 placed (estimate) | 75,176: 11,621 flops, 599 clock tree, 2,936 hold buffers, 60,003 logic, 17 clock gates; R13 78,230 | R16 |
+| Setup, `func`, SS | >= 0 (release 1.2: >= +20 ps) | +25.7 ps (TT +313.1, FF +436.0 ps); R16 +35.1 ps | R18 |
+| Hold, `func` and `shift` | >= 0 at every corner | SS +35.8, TT +20.9, FF +8.5 ps | R18 |
+| Hold margin at FF, block alone (specification) | >= 6 ps, and >= the flat change + 2 ps | +8.5 ps; flat change 0.0 ps | R18 |
+| Flat column of two copies (own script) | hold and setup >= 0 inside both copies and on the link, SS and FF, both modes | hold at FF +8.5 ps inside, +133.9 ps on the link | R18 |
+| Setup, `shift` (200 MHz), SS | >= 0 | +2,321.3 ps | R18 |
+| Slew, every corner | <= 320 ps | SS 276.6, TT 249.9, FF 241.5 ps | R18 |
+| Throughput (bench workload) | >= 102.4 Gb/s | 102.40 Gb/s | R18 (bench) |
+| Latency (bench workload) | <= 12 cycles | 10 | R18 (bench) |
+| Clock insertion, SS / TT / FF (own script) | <= 350 ps | 320.7 / 262.1 / 230.9 ps | R18 |
+| Clock skew, SS / TT / FF (own script) | <= 80 ps | 73.2 / 64.2 / 59.7 ps | R18 |
+| Clock pin slew at TT | <= 60 ps | 53.1 ps | R18 |
+| Outline | 1.5:1, 53% starting utilization, die at most 56,688 um2 | 291.6 x 194.4 um (56,687 um2), 53.9% as routed | R18 |
+| Signal layers | M1 to M7 | M2 to M7 (M1 pin access), no router violation | R18 |
+| SLVT share (own script) | <= 35% of cells | 26.2% | R18 |
+| Scan chain links across clock leaves (own script, release 1.2) | <= 10% | 4.6% (530 of 11,610) | R18 |
+| Hold buffers (release 1.2) | <= 3,500 | 3,419; R16 2,936 | R18 |
+| Static IR drop | <= 3% per rail | VDD 0.74%, VSS 0.59% | R18 |
+| Power (workload, TT) | (reported) | 82.06 mW (R16: 82.10 mW) | R18 |
+| DRC, LVS | no class beyond a stock block's | pass; LVS by tracing (no device deck) | R18 |
+| Scan (own script) | 16 chains, every flop a scan flop | 16 of 16 chains shift, 11,626 flops | R18 |
+| Four-state reset (own script) | no unknown control output | passes | R18 |
+| Coverage | 90% lines and branches | 100% and 100% | R18 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | R18 |
+| Liberty models vs. routed STA (own script) | within 10 ps | **missed**: 11.2 / 10.7 / 10.2 ps at SS / TT / FF, on `scan_en` to `scan_out[15]` (R16: 9.2 / 8.3 / 8.0; R19: 6.5 / 5.7 / 6.5 with sign-off failing on slew) | R18 |
+| Register unit testbench (own) | every check passes at five `cfg_clk` phases | 4,449 to 4,474 checks a phase, none failed | 213691d |
+| Cells | about 50,000 placed (estimate) | 75,980: 11,626 flops, 595 clock tree, 3,419 hold buffers, 60,323 logic, 17 clock gates | R18 |
 
 The cell count is above the plan because of the job tags that the zero-write
 flush needs (run R01).
 
 ## Hand-off views
 
-`make handoff RUN=R16` builds the views from the final database (running
+`make handoff RUN=R18` builds the views from the final database (running
 the flow first where the build is not complete), checks them, and collects
 them in `build/handoff/` with a manifest naming the run, the commit and the
 sha256 of every file. None of them is committed. `doc/integration.rst`
-describes each file and what the copies need at the switch. To rebuild the
-release: `make signoff` on a clean clone of `v1.2` (about 4.2 h at 8
-threads: R15 and R16 took synthesis to detailed routing about 1.7 h, the
-ECO 1.5 h with one DRT-1231 restart, final, views, sign-off and the own
-scripts about 1 h; detailed routing and the ECO's reroute peak at about
-36 GB), then `make handoff RUN=<name>`.
+describes each file and what the copies need at the switch. To rebuild:
+`make signoff` on a clean clone (R18 took 2.5 h at 8 threads on an
+otherwise idle machine: synthesis to detailed routing 1.4 h, the ECO 0.5 h
+in one attempt, final, views, sign-off and the own scripts 0.7 h; R17 took
+4.2 h beside other runs with a DRT-1231 restart in the ECO; detailed
+routing and the ECO's reroute peak at about 36 GB), then `make handoff
+RUN=<name>`.
 
 | File | Contents |
 |---|---|
@@ -147,7 +127,7 @@ numpy, and rumur for `make model`.
 | `make own-selftests` | each own target script on a bad input, which it must fail |
 | `make congestion-map` | routing congestion map of `build/pd/5_1_grt.odb` from its global route guides (`CONGESTION_DB`, `CONGESTION_BASE` for a difference), a picture and a table, no limit |
 | `make flat-column` | flat timing of two copies in a column against the block alone, at SS and FF in both modes |
-| `make handoff RUN=R16` | the hand-off views of the final database (GDS, LEF, pin order, Liberty, netlist, SPEF, SDC of each mode, scan chain view) in `build/handoff/`, checked, with a manifest |
+| `make handoff RUN=R18` | the hand-off views of the final database (GDS, LEF, pin order, Liberty, netlist, SPEF, SDC of each mode, scan chain view) in `build/handoff/`, checked, with a manifest |
 
 CI runs `.ci/run` on a clean checkout. After the packages it starts two
 halves side by side, each with its own log in `build/ci/`. The function half
@@ -189,13 +169,31 @@ holds every result and is never committed.
 Closed:
 
 - SIGNOFF PASS on the routed block in both modes from one `make signoff`
-  from a clean clone with an empty build folder (R17, commit 616f072), with
-  every own target script passing on the same database; R17 repeats
-  release 1.2's run R16 to the file (see the top of this file), and its
-  ECO, which no longer reads attempt logs left from an earlier build,
-  reaches R16's database (`runs/r17_release.rst`). Releases 1.1 (R13, tag
-  `v1.1` on 9df9a16) and 1.0 (R12, tag `v1.0` on b3b063d) passed from
-  clean clones with empty build folders.
+  from a clean clone with an empty build folder (R18, commit a4077f4), with
+  every own target script but the Liberty models' accuracy passing on the
+  same database (`runs/r18_r19_crossing.rst`). Releases 1.2 (R16 and R17,
+  tag `v1.2`), 1.1 (R13, `v1.1`) and 1.0 (R12, `v1.0`) passed from clean
+  clones with empty build folders.
+- Register crossing (issue 29): the core side's handshake is reset from a
+  `cfg_clk` register of the sampled `cfg_rst_n` level with a reset
+  handshake back to the port, and the held write flag, address, write data
+  and read data change only when an access is taken or served (a4077f4).
+  The register unit testbench (`make regs-test`, in `make test`) adds
+  unsampled `cfg_rst_n` levels during core reads and writes at phases over a
+  whole `cfg_clk` period, a configuration reset of a write waiting through a
+  core reset released at each `clk` phase around it, reads at the first edge
+  after a reset that cut an access, and a reset stress, with every bit of the
+  held buses on its own crossing delay. Each new case fails on the old
+  modules (hangs, reads of zero, writes to another job, partial masks,
+  flushes) and passes on the new at five phases. Constraints and the
+  sign-off configuration follow (no bound from `cfg_rst_n` into `clk`, no
+  reset crossing, two synchroniser entries), and R18 lays it out.
+- Interface documents (issue 30): the end-host's completion rule, the
+  reach of `STATUS.CORE_RESET` and its lag, the NaN of a first block, which
+  blocks can still evict a slot of an ending job, the uncounted beat at a
+  core reset, and the bounds of a register access (7 `cfg_clk` edges, 18
+  after a configuration reset, derived in `doc/spec.rst`, Clocks and
+  resets; the testbench measured 4 to 6 and 8 to 14).
 - Release 1.2, scan chains in clock-leaf order (issue 20): the tree stage
   reorders the chains by clock leaf and place (`flow/scripts/chain_order.tcl`),
   registers within 100 ps of the setup bar after the tree drive their scan
@@ -214,13 +212,13 @@ Closed:
   and scan-sim's chain list (`make scan-view-check`, with a selftest on two
   swapped flops).
 - Hold margin for the switch's flat analysis (issue 17): the specification
-  asks for 6 ps of hold at FF on the block alone; R13 kept +9.5 ps and R16
-  keeps +10.1 ps. The
-  flat timing of two copies in a column (`make flat-column`, in `make
+  asks for 6 ps of hold at FF on the block alone; R13 kept +9.5 ps, R16
+  +10.1 ps and R18 keeps +8.5 ps. The flat timing of two copies in a column (`make flat-column`, in `make
   signoff`, with its selftest) reads 0.0 ps of change from the block alone
   on every listed endpoint, on release 1.0's netlist (run T12: hold at FF
-  +2.9 ps), on release 1.1's (R13: +9.5 ps) and on release 1.2's (R16:
-  +10.1 ps), and passes at SS and FF in both modes, link included. Where release 1.0 lost its hold between
+  +2.9 ps), on release 1.1's (R13: +9.5 ps), on release 1.2's (R16:
+  +10.1 ps) and on R18's (+8.5 ps), and passes at SS and FF in both modes,
+  link included. Where release 1.0 lost its hold between
   global route (+14.6 ps) and the routed wires (+0.4 ps) is read endpoint
   by endpoint in `runs/r13_release.rst`: the clock arrivals of launch and
   capture leaves move unevenly (on average 4.6 ps against the path), the
@@ -234,8 +232,9 @@ Closed:
   drawn mutants and 15 of 20 in control logic (bars 26 and 14).
 - Coverage of 100% of lines and branches (bar 90%), in CI since commit
   f378139, with two unreachable state-machine defaults excluded.
-- RTL freeze at commit fbf6131, the last change to `rtl/`. Since then an RTL
-  change needs a reason from a report, a review finding or a failing test.
+- RTL freeze at commit fbf6131. Since then an RTL change needs a reason
+  from a report, a review finding or a failing test, and the only one is
+  the register crossing of issue 29 (a4077f4, with a comment at 213691d).
 - Closure, each class fixed where it arises (records R07 to R16):
   setup at SS with a 30 ps margin at global route and a second slew repair
   after its fanout split (R12: +34.0 ps at global route, +23.1 ps routed
@@ -250,17 +249,11 @@ Closed:
   the clock tree repeat byte for byte from a clean clone (R10 to R13).
   Clock skew at SS by a smaller pin buffer on an early macro in the ECO
   (R16: 75.2 ps; R15 missed with 81.7 ps).
-- Liberty models at SS, TT and FF whose outputs carry late arcs from the max
-  analysis and early arcs from the min analysis, within 9.2 / 8.3 / 8.0 ps
-  of the routed block's own STA on R16 (R13: 6.7 / 5.0 / 5.6 ps; the method is described in
-  `runs/r06_liberty_models.rst`), read by OpenSTA only, and estimates since
-  the SRAM Liberty is typical only.
-- Hand-off views from `make handoff RUN=R16` (and again, byte for byte, from
-  `make handoff RUN=R17`) with their checks (LEF
+- Hand-off views from `make handoff RUN=R18` with their checks (LEF
   against GDS, pin order, timestamp link, routed gap, scan chain view)
-  passing, and the integration notes in `doc/integration.rst` with every
-  figure from R16 (the flat column of releases 1.0 and 1.1 from T12 and
-  R13).
+  passing, and the integration notes in `doc/integration.rst` with the
+  figures of R18 where it gives them (the flat column of releases 1.0 to
+  1.2 from T12, R13 and R16).
 - CI in 374 s on a clean clone of commit a670e09 with no HOME (493 s for
   380b05c beside a detailed route): the function
   half (`make -k test`) beside the flow half through placement without its
@@ -301,15 +294,31 @@ Open:
   the lanes, and their routed wires have 28% and 43% more capacitance than
   global route estimated. The ECO repairs it on the routed wires; a repair
   at the cause (sizing such drivers at global route) is not in release 1.2.
-- The Liberty models' worst difference grew from R13's 6.7 / 5.0 / 5.6 ps
-  to 9.2 / 8.3 / 8.0 ps (limit 10) in two arcs only, the minimum delay from
-  `scan_en` to `scan_out[15]` and `scan_out[0]`, whose chains end 305 and
-  190 um from their ports (`runs/r17_readings.rst`); every other check is
-  within 6.7 / 6.0 / 5.7 ps. Why the models' minimum grows on those repeated
-  wires was not read, and R13's arcs were not kept to compare.
-- The chain order ends some chains far from their scan-out ports (chain
-  15's out gate, beside its last flop, is 305 um away), which costs
-  repeaters on the scan-out wires.
+- The Liberty models miss their bar on R18: 11.2 / 10.7 / 10.2 ps at SS /
+  TT / FF (limit 10), on the minimum delay from `scan_en` to
+  `scan_out[15]` only (every other check within 6.5 / 4.7 / 3.8 ps). Chain
+  15 ends on the register port at the north edge, and its out gate, beside
+  the last flop, is 301 um from the port behind three repeaters, so the arc
+  runs up the `scan_en` tree and back (R16 and R17 read 9.2 ps on the same
+  arc, `runs/r17_readings.rst`). Attempt 1 of a fix, R19 at 2d57b26, moved
+  the gate beside its port in the ECO: the models came within 6.5 / 5.7 /
+  6.5 ps, but the wire from the last flop to the moved gate stayed
+  unbuffered, because the ECO's repair read that net with its old
+  parasitics, and sign-off failed on slew (469 ps at SS, limit 320). The
+  step was reverted (1e08e88). The next attempt turns the three repeaters
+  round to carry the flop's output to the moved gate, or estimates the
+  rewired nets before the repair; neither was run. Why the models' minimum
+  grows on a repeated wire was not read.
+- After two configuration resets less than about four `cfg_clk` cycles
+  apart, the port can take the core side's echo of the first for the
+  second and take a core access once that echo falls. The core side's
+  second reset then ends about 8 ns before a new request reaches it at the
+  block's clocks. This rests on the clock periods, and no proof or test
+  covers other ratios.
+- The register testbench's zero-write latency figures rest on 1 to 5
+  samples a run, its stress uses no clock slip, and its crossing delays are
+  50 ps or more. Release 1.3 was not made: no `signoff run --release` on
+  R18 and no tag, since the models miss their bar.
 - The flat column timing models the switch's clock feed (a BUFx12 and
   wires, described in `doc/integration.rst`) and the timestamp link; it does
   not model a switch SDC with other uncertainty or derates, or crosstalk
