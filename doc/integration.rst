@@ -11,16 +11,21 @@ switch grid through every copy. These notes give what the engineer who
 places the copies needs beyond the port list in ``interface.rst``.
 
 Figures name the run they come from, each a record in ``runs/``. Apart
-from the flat column timing of releases 1.0 and 1.1, whose runs T12 and R13
-are named in their section, and the pin and strap tables (below), every
-figure here is from R16, the signed-off run of release 1.2 (``README.md``):
-one ``make signoff`` at commit 8ac4e4b on R15's build through detailed
-routing, which gave SIGNOFF PASS with every own target script passing. The
-view figures (the timestamp link and the routed gap) come from the
-hand-off checks that ``make handoff RUN=R16`` ran on R16's final database
-and views (``runs/r16_release.rst``). The pin and strap tables were read
-from R13's LEF; the floorplan, power grid and abstract scripts have not
-changed since R13, and R16's LEF passed the LEF-GDS and pin-order checks.
+from the flat column timing of releases 1.0, 1.1 and 1.2, whose runs T12,
+R13 and R16 are named in their section, and the pin and strap tables
+(below), every figure here is from R18, the block's current signed-off
+layout (``runs/r18_r19_crossing.rst``). R18 is one ``make signoff
+SIGNOFF_ARGS=--record`` of commit a4077f4, which mended the register
+crossing, in a clean clone with an empty build folder. It gave SIGNOFF PASS,
+and every own target script passed except the Liberty accuracy check,
+because the models miss their 10 ps limit on one arc (see What the views
+leave out), so R18 is not a release. The view figures (the timestamp link
+and the routed gap) come from the hand-off checks that ``make handoff RUN=R18``
+ran on R18's final database and views. The pin and strap tables were read
+from R13's LEF, apart from the west and east spans, which were read from
+R18's. The floorplan, power grid and abstract scripts have not changed since
+R13. R18's LEF matches both tables and passed the LEF-GDS and pin-order
+checks.
 
 Hand-off views
 --------------
@@ -101,7 +106,7 @@ mirrored copy moves them off the grid (mirrored about the y axis, VSS would
 land 9.3 um into the pitch instead of 1.5 um). The timestamp also runs north
 to south only.
 
-.. list-table:: Pins, run R13 (LEF; the same in R06 to R12)
+.. list-table:: Pins, LEF of run R13 (the same in R06 to R12) and of R18, which gives the west and east spans
    :header-rows: 1
    :widths: 10 44 12 34
 
@@ -113,11 +118,11 @@ to south only.
      - ``blk_data``, ``blk_valid``, ``clk``, ``rst_n``, ``blk_side``
        (323 pins)
      - M4
-     - y along the whole edge, ``clk`` at y = 89.532
+     - y = 58.56 to 135.864, at a 0.24 um pitch, ``clk`` at y = 89.532
    * - East
      - ``beat_valid``, ``beat_data`` (609 pins)
      - M4
-     - y along the whole edge
+     - y = 24.0 to 169.944, at a 0.24 um pitch
    * - North
      - ``cfg_clk``, ``cfg_rst_n``, ``reg_*`` (85 pins)
      - M5
@@ -151,7 +156,7 @@ The block's grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, and M7, M8
 and M9 straps at 10.8 um. The M7 to M9 straps run to the die edge, so that
 the grid continues into the next copy.
 
-.. list-table:: Supply straps at 10.8 um, run R13 (the same in R06 to R12)
+.. list-table:: Supply straps at 10.8 um, run R13 (the same in R06 to R12 and in R18)
    :header-rows: 1
    :widths: 12 14 14 30 30
 
@@ -204,10 +209,11 @@ The 118 register and scan wires run along the gap on the horizontal layers.
 A 10.8 um gap has 225 tracks on M4 (48 nm pitch) and 168 on M6 (64 nm
 pitch), so M4 alone holds them about twice over.
 ``scripts/column_route.tcl`` routed all 166 wires of such a gap between two
-copies of the R16 LEF (R13's gave the same) with no router violation, on M4 and M5 alone (7,073
-and 1,187 um). That run had no switch straps in the gap and brought each bus
-in at one end, so it shows that the pins are reachable and the gap is wide
-enough, not how the switch will route it. Where the register bus enters the
+copies of the R18 LEF (R13's and R16's gave the same) with no router
+violation, on M4 and M5 alone (7,073 and 1,187 um). That run had no switch
+straps in the gap and brought each bus in at one end, so it shows that the
+pins are reachable and the gap is wide enough, not how the switch will route
+it. Where the register bus enters the
 gap, from the west or the east end of the column, is the switch's choice.
 Entering from the west keeps it clear of the timestamp wires, which all lie
 east of the register pins. A column of 16 copies with a gap above each is
@@ -226,7 +232,7 @@ capacitance), and times all 48 bits on the Liberty models at each corner.
 Both copies get ``clk`` at the same instant and the clock is propagated,
 because each model's arcs already contain its own clock tree.
 
-.. list-table:: Worst bit of the timestamp link, Liberty models of run R16
+.. list-table:: Worst bit of the timestamp link, Liberty models of run R18
    :header-rows: 1
    :widths: 10 10 20 20 20 20
 
@@ -238,54 +244,56 @@ because each model's arcs already contain its own clock tree.
      - Slack (ps)
    * - SS
      - setup
-     - 556.6
-     - -54.2
+     - 544.3
+     - -52.9
      - 30
-     - +717.7
+     - +728.6
    * - SS
      - hold
-     - 479.4
-     - 112.7
+     - 475.9
+     - 131.0
      - 8
-     - +358.7
+     - +336.9
    * - TT
      - setup
-     - 432.0
-     - -85.9
+     - 421.0
+     - -83.7
      - 30
-     - +873.8
+     - +882.7
    * - TT
      - hold
-     - 369.4
-     - 114.9
+     - 364.0
+     - 125.5
      - 8
-     - +246.5
+     - +230.4
    * - FF
      - setup
-     - 363.4
-     - -93.4
+     - 353.7
+     - -92.0
      - 30
-     - +950.1
+     - +958.3
    * - FF
      - hold
-     - 309.0
-     - 122.1
+     - 303.2
+     - 128.0
      - 8
-     - +178.8
+     - +167.2
 
-For example at SS, the latest bit leaves the upper copy 556.6 ps after the
-clock edge at its pin. The lower copy needs it no later than 54.2 ps after
+For example at SS, the latest bit leaves the upper copy 544.3 ps after the
+clock edge at its pin. The lower copy needs it no later than 52.9 ps after
 its own next edge (the setup arc is negative because its clock tree delays
-the capturing register), so the slack is 1250 - 30 - 556.6 + 54.2 = 717.6
-ps (717.7 ps from the unrounded figures). The models carry no OCV derate. With 5% on each copy's clock tree, the
+the capturing register), so the slack is 1250 - 30 - 544.3 + 52.9 = 728.6
+ps. The models carry no OCV derate. With 5% on each copy's clock tree, the
 launch and capture trees of two copies can differ by up to 10% of the
-insertion delay (23 ps at FF), and the R16 models used here are within
-8.0 ps of the block's own STA at FF (``scripts/liberty_accuracy.tcl``).
-Both together, about 31 ps, are far below the 178.8 ps of hold slack at FF.
+insertion delay (23 ps at FF). The R18 models used here are within 3.8 ps
+of the block's own STA at FF on the clock, input and output arcs that the
+link uses (``scripts/liberty_accuracy.tcl``). Their one miss, from
+``scan_en`` to ``scan_out[15]``, is not on the link. Both together, about
+27 ps, are far below the 167.2 ps of hold slack at FF.
 The link's resistance (about 0.2 kohm) is left out, which costs well under
 1 ps. With no gap at all the clock to ``ts_out`` was 2.5 ps shorter at FF,
 for 178.2 ps of hold slack on R13's models (``TIMESTAMP_GAP_UM=0``; not run
-on R16's).
+on R16's or R18's).
 
 Flat timing of a column
 -----------------------
@@ -553,27 +561,106 @@ untimed.
      - +10.1
      - 0.0
 
+.. list-table:: Flat column and block alone, current netlist (run R18)
+   :header-rows: 1
+   :widths: 10 10 10 14 14 14 14 14
+
+   * - Corner
+     - Mode
+     - Check
+     - Inside ``u_upper`` (ps)
+     - Inside ``u_lower`` (ps)
+     - Link (ps)
+     - Block alone (ps)
+     - Change (ps)
+   * - SS
+     - func
+     - setup
+     - +25.7
+     - +25.7
+     - +669.0
+     - +25.7
+     - 0.0
+   * - SS
+     - func
+     - hold
+     - +35.8
+     - +35.8
+     - +286.4
+     - +35.8
+     - 0.0
+   * - SS
+     - shift
+     - setup
+     - +3,775.7
+     - +3,775.7
+     - +4,419.0
+     - +3,775.7
+     - 0.0
+   * - SS
+     - shift
+     - hold
+     - +35.8
+     - +35.8
+     - +286.4
+     - +35.8
+     - 0.0
+   * - FF
+     - func
+     - setup
+     - +456.5
+     - +456.5
+     - +919.8
+     - +456.5
+     - 0.0
+   * - FF
+     - func
+     - hold
+     - +8.5
+     - +8.5
+     - +133.9
+     - +8.5
+     - 0.0
+   * - FF
+     - shift
+     - setup
+     - +4,206.5
+     - +4,206.5
+     - +4,669.8
+     - +4,206.5
+     - 0.0
+   * - FF
+     - shift
+     - hold
+     - +8.5
+     - +8.5
+     - +133.9
+     - +8.5
+     - 0.0
+
 The change is the column's slack less the block alone's on the same
 endpoint, read on the 20 worst endpoints of each copy for each check: it was
-0.0 ps on all of them at both corners in both modes, on all three netlists.
-In release 1.2 the worst hold inside a copy at FF is +10.1 ps, flat and
-alone (release 1.1: +9.5 ps, release 1.0: +2.9 ps), which keeps the 6 ps
-margin of ``spec.rst`` (Hold margin). The two copies' trees share only the top port, so their launch and
-capture clocks differ by the
+0.0 ps on all of them at both corners in both modes, on all four netlists.
+In R18 the worst hold inside a copy at FF is +8.5 ps, flat and alone
+(release 1.2: +10.1 ps, release 1.1: +9.5 ps, release 1.0: +2.9 ps), which
+keeps the 6 ps margin of ``spec.rst`` (Hold margin). The two copies' trees
+share only the top port, so their launch and capture clocks differ by the
 feed buffers' OCV derate, but a path inside one copy starts and ends on that
 copy's own tree, whose common part up to the leaves takes the same feed; the
 clock pin slew at the first cell inside each copy was 20.4 ps at SS and
 14.9 ps at FF for ``clk`` (20.6 and 15.2 ps for ``cfg_clk`` in T12 and R13,
-20.7 and 15.3 ps in R16).
+20.7 and 15.3 ps in R16, 21.1 and 15.8 ps in R18).
 The block alone reads sign-off's own figures (T12: setup at SS +24.0 ps,
-hold at FF +2.9 ps; R13: +22.3 and +9.5 ps; R16: +35.1 and +10.1 ps). What this analysis does not
-model is listed under "What the views leave out".
+hold at FF +2.9 ps; R13: +22.3 and +9.5 ps; R16: +35.1 and +10.1 ps;
+R18: +25.7 and +8.5 ps). What this analysis does not model is listed under
+"What the views leave out".
 
-The link reads +146.3 ps of hold at FF flat in T12 and R13 and +144.7 ps in
-R16, against 178.8 ps on R16's Liberty models above. The difference,
-34.1 ps, is about what the section above allows for: the 5% OCV derate on each copy's own tree, which the
-models leave out (the launch tree early and the capture tree late), and the
-models' accuracy.
+The link reads +146.3 ps of hold at FF flat in T12 and R13, +144.7 ps in
+R16 and +133.9 ps in R18, against 167.2 ps on R18's Liberty models above
+(R16: 178.8 ps on its own models). The difference, 33.3 ps, is a little
+more than the 27 ps that the section above allows for: the 5% OCV derate on
+each copy's own tree, which the models leave out (the launch tree early and
+the capture tree late), and the models' accuracy.
 
 The release 1.0 figures come from run T12: the trial build of release 1.0 (R11's
 routed database with the ECO of commit 8f678e5, the ECO that R12 ran,
@@ -592,7 +679,7 @@ from the mean register arrival, so to balance the pipes against a copy, the
 switch should clock its pipe registers about that mean later than it clocks
 the copy's ``clk`` pin, or clock the copy's pin that much earlier.
 
-.. list-table:: Clock arrival at the block's registers, run R16
+.. list-table:: Clock arrival at the block's registers, run R18
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -601,22 +688,22 @@ the copy's ``clk`` pin, or clock the copy's pin that much earlier.
      - TT
      - FF
    * - Insertion, latest sink
-     - 330.6
-     - 264.0
-     - 228.5
+     - 320.7
+     - 262.1
+     - 230.9
    * - Skew
-     - 75.2
-     - 58.1
-     - 50.6
+     - 73.2
+     - 64.2
+     - 59.7
    * - Mean register arrival
-     - 295.9
-     - 237.9
-     - 206.8
+     - 287.2
+     - 230.5
+     - 200.1
 
 Insertion and skew are from ``scripts/clock_report.tcl`` on the final
-database with its SPEF, without OCV (``runs/r16_release.rst``). The mean
+database with its SPEF, without OCV (``runs/r18_r19_crossing.rst``). The mean
 arrival is the one that sign-off's port skew check measures on its own
-extraction. ``cfg_clk`` reaches its registers 56.1, 43.2 and 35.8 ps after
+extraction. ``cfg_clk`` reaches its registers 59.4, 45.8 and 38.2 ps after
 its pin on average (SS, TT, FF, same check), which matters little against
 the 2.0 ns budgets of the register port. The Liberty models contain these
 delays in every arc, so a switch STA that uses them with propagated clocks
@@ -643,7 +730,9 @@ while ``rst_n`` is low are ignored and must not be queued. The first block
 served is the one sampled at the first edge that samples ``rst_n`` high.
 Software must also write the job masks again, since every mask reads zero
 after a core reset and a zero mask forwards every block. The register port
-keeps running during a core reset, and ``STATUS.CORE_RESET`` shows it.
+keeps running during a core reset. ``STATUS.CORE_RESET`` is certain to show
+a core reset when ``rst_n`` is sampled low at 8 or more edges in a row, and
+can miss a shorter one. After any core reset every job mask reads zero.
 
 A configuration reset alone returns the register port to idle and leaves the
 core running with its table, masks and counters. An access that was in
@@ -658,7 +747,7 @@ mW for each 256x128 macro, is the block's share of the chip's budget. The
 switch grid's own drop down to the block's M9 pins adds to it, so the rest
 of the chip budget is what the switch grid may use.
 
-.. list-table:: Static drop, run R16 (full sign-off)
+.. list-table:: Static drop, run R18 (full sign-off)
    :header-rows: 1
    :widths: 30 35 35
 
@@ -666,11 +755,11 @@ of the chip budget is what the switch grid may use.
      - Worst drop
      - Share used of 3%
    * - VDD
-     - 6.11 mV (0.87% of 0.70 V)
-     - under a third
+     - 5.16 mV (0.74% of 0.70 V)
+     - about a quarter
    * - VSS
-     - 3.47 mV (0.50%)
-     - about one sixth
+     - 4.15 mV (0.59%)
+     - about one fifth
 
 Sign-off computed these at 82.1 mW, the bench workload's power at TT, with
 an ideal supply on each of the 27 M9 straps of each net. Each copy draws
@@ -751,18 +840,23 @@ What the views leave out
 
 * The Liberty models carry the block's own arcs with the clock tree inside,
   at one corner each, and leave out OCV derates, drivers and loads, which
-  the switch applies. ``spec.rst`` (Integration) lists the three bounds of
+  the switch applies. ``spec.rst`` (Integration) lists the two bounds of
   the block's SDC that no Liberty arc can hold and that the switch must
   apply again on its pins.
 * Each output arc carries the late delay of the max analysis and, in
   rise-only and fall-only groups, the early delay of the min analysis. On
-  the final database of R16 every port path of the models is within 9.2 ps
-  of the block's own STA at SS (8.3 ps at TT, 8.0 ps at FF; R13: 6.7, 5.0
-  and 5.6 ps) (``scripts/liberty_accuracy.tcl``). The arcs
-  assume an ideal edge at the clock pin, which makes the outputs about 4 ps
-  early at SS behind the switch's BUFx4.
+  the final database of R18 the models' worst port path differs from the
+  block's own STA by 11.2 ps at SS, 10.7 ps at TT and 10.2 ps at FF
+  (release 1.2, R16: 9.2, 8.3 and 8.0 ps; R13: 6.7, 5.0 and 5.6 ps)
+  (``scripts/liberty_accuracy.tcl``). All three are the minimum delay from
+  ``scan_en`` to ``scan_out[15]``, which is over the 10 ps limit, so R18's
+  models do not meet their accuracy requirement on that arc. Every other
+  port path is within 6.5 ps at SS, 5.4 ps at TT and 6.1 ps at FF, and
+  every path that does not start at ``scan_en`` within 6.5, 4.7 and 3.8 ps.
+  The arcs assume an ideal edge at the clock pin, which makes the outputs
+  about 4 ps early at SS behind the switch's BUFx4.
 * The models carry no power. The block's power is 82.1 mW on the bench
-  workload at TT (R16).
+  workload at TT (R18).
 * Every figure that involves the SRAM macros is an estimate, since their
   Liberty is typical only and the block derates it by 10% at every corner.
   That includes the Liberty models, the drop and the power (whose macro part,
@@ -772,7 +866,7 @@ What the views leave out
 * Hold inside the block is judged on the block alone by sign-off. A flat
   analysis of two copies in a column (above) read the paths inside a copy
   0.0 ps different from the block alone on the netlists of releases 1.0,
-  1.1 and 1.2. That
+  1.1 and 1.2 and on R18's. That
   analysis models the switch's clock feed and the timestamp link; it does
   not model a switch SDC with other uncertainty or derates, crosstalk from
   switch wires over the copy, or a switch tree whose feed to a copy differs

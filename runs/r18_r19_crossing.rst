@@ -82,7 +82,7 @@ delay from ``scan_en`` to ``scan_out[15]``. Chain 15 ends on
 ``u_reg_port/core_reset_sync/stage_last`` at the north edge, and its gate
 stood beside that flop 301 um from the port, so the arc ran from the
 ``scan_en`` tree up to the gate and back down through three BUFx12f
-repeaters. Every other check was within 6.5 / 4.7 / 3.8 ps. The models'
+repeaters. Every other arc was within 6.5 / 5.4 / 6.1 ps. The models'
 requirement is not met by R18.
 
 ``make handoff RUN=R18`` in R18's clone (its only change to tracked files

@@ -296,7 +296,7 @@ Open:
   at the cause (sizing such drivers at global route) is not in release 1.2.
 - The Liberty models miss their bar on R18: 11.2 / 10.7 / 10.2 ps at SS /
   TT / FF (limit 10), on the minimum delay from `scan_en` to
-  `scan_out[15]` only (every other check within 6.5 / 4.7 / 3.8 ps). Chain
+  `scan_out[15]` only (every other arc within 6.5 / 5.4 / 6.1 ps). Chain
   15 ends on the register port at the north edge, and its out gate, beside
   the last flop, is 301 um from the port behind three repeaters, so the arc
   runs up the `scan_en` tree and back (R16 and R17 read 9.2 ps on the same
