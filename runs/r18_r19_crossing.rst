@@ -137,7 +137,8 @@ views:
    liberty FF worst_diff_ps 6.5 over_limit 0 missing 0
    scan_out[15]  through_min  scan_en  fall  57.0  58.1  1.1   (SS)
 
-Sign-off failed on slew, though:
+Sign-off failed on slew, though (SIGNOFF FAIL, 27 checks passed, electrical
+failed):
 
 .. code-block:: text
 
@@ -184,5 +185,5 @@ they carry the last flop's output to the moved gate, or else estimates the
 rewired nets before the repair. Neither was run.
 
 Not run on R18: ``signoff run --release`` and a release tag, since the
-models miss their bar. R19's own target scripts after sign-off were not
-read.
+models miss their bar. R19's run was stopped during its own target
+scripts, after the sign-off command.

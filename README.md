@@ -254,8 +254,8 @@ Closed:
   passing, and the integration notes in `doc/integration.rst` with the
   figures of R18 where it gives them (the flat column of releases 1.0 to
   1.2 from T12, R13 and R16).
-- CI in 374 s on a clean clone of commit a670e09 with no HOME (493 s for
-  380b05c beside a detailed route): the function
+- CI in 389 s on a clean clone of commit 2bbcfbc with no HOME, beside
+  R19's sign-off run (function half 302 s, flow half 384 s): the function
   half (`make -k test`) beside the flow half through placement without its
   timing-driven mode.
 - OWN-3: the hash pair is kept. A pair that reaches every slot pair moved
