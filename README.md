@@ -14,7 +14,7 @@ SIGNOFF_ARGS=--record` from a clean clone of commit a4077f4 with an empty
 build folder (8 threads in every stage) gives SIGNOFF PASS on `prion_agg` in
 both modes, 28 checks passed, none failed and none pending
 (`runs/r18_r19_crossing.rst`). R18 lays out the mended register crossing
-(issue 29 below). Every own target script passes on R18's final database
+(below). Every own target script passes on R18's final database
 except one: the Liberty models are within 11.2 / 10.7 / 10.2 ps of the
 block's STA at SS / TT / FF against a limit of 10, all on the minimum delay
 from `scan_en` to `scan_out[15]`, so **the models' accuracy requirement is
@@ -22,7 +22,7 @@ not met** by R18 (open, below). The head of the tree builds R18: its RTL
 differs from a4077f4 only in a comment, with a synthesized netlist byte for
 byte R18's, and its flow is a4077f4's.
 
-What changed from release 1.2 (issue 29): the core side of the register
+What changed from release 1.2: the core side of the register
 port's handshake was reset by `cfg_rst_n` straight from its pin through a
 `clk` synchronizer, so a low level that no `cfg_clk` edge sampled could hang
 the port or make a read return zero, and a configuration reset cleared the
@@ -174,7 +174,7 @@ Closed:
   same database (`runs/r18_r19_crossing.rst`). Releases 1.2 (R16 and R17,
   tag `v1.2`), 1.1 (R13, `v1.1`) and 1.0 (R12, `v1.0`) passed from clean
   clones with empty build folders.
-- Register crossing (issue 29): the core side's handshake is reset from a
+- Register crossing: the core side's handshake is reset from a
   `cfg_clk` register of the sampled `cfg_rst_n` level with a reset
   handshake back to the port, and the held write flag, address, write data
   and read data change only when an access is taken or served (a4077f4).
@@ -188,13 +188,13 @@ Closed:
   flushes) and passes on the new at five phases. Constraints and the
   sign-off configuration follow (no bound from `cfg_rst_n` into `clk`, no
   reset crossing, two synchroniser entries), and R18 lays it out.
-- Interface documents (issue 30): the end-host's completion rule, the
+- Interface documents: the end-host's completion rule, the
   reach of `STATUS.CORE_RESET` and its lag, the NaN of a first block, which
   blocks can still evict a slot of an ending job, the uncounted beat at a
   core reset, and the bounds of a register access (7 `cfg_clk` edges, 18
   after a configuration reset, derived in `doc/spec.rst`, Clocks and
   resets; the testbench measured 4 to 6 and 8 to 14).
-- Release 1.2, scan chains in clock-leaf order (issue 20): the tree stage
+- Release 1.2, scan chains in clock-leaf order: the tree stage
   reorders the chains by clock leaf and place (`flow/scripts/chain_order.tcl`),
   registers within 100 ps of the setup bar after the tree drive their scan
   link through a buffer of their own (`flow/scripts/scan_branches.tcl`),
@@ -211,7 +211,7 @@ Closed:
   `prion_agg.scan` is a hand-off view, checked against the final netlist
   and scan-sim's chain list (`make scan-view-check`, with a selftest on two
   swapped flops).
-- Hold margin for the switch's flat analysis (issue 17): the specification
+- Hold margin for the switch's flat analysis: the specification
   asks for 6 ps of hold at FF on the block alone; R13 kept +9.5 ps, R16
   +10.1 ps and R18 keeps +8.5 ps. The flat timing of two copies in a column (`make flat-column`, in `make
   signoff`, with its selftest) reads 0.0 ps of change from the block alone
@@ -234,7 +234,7 @@ Closed:
   f378139, with two unreachable state-machine defaults excluded.
 - RTL freeze at commit fbf6131. Since then an RTL change needs a reason
   from a report, a review finding or a failing test, and the only one is
-  the register crossing of issue 29 (a4077f4, with a comment at 213691d).
+  the register crossing (a4077f4, with a comment at 213691d).
 - Closure, each class fixed where it arises (records R07 to R16):
   setup at SS with a 30 ps margin at global route and a second slew repair
   after its fanout split (R12: +34.0 ps at global route, +23.1 ps routed
@@ -273,7 +273,7 @@ Open:
   (their Liberty is typical only, derated by 10%), including the Liberty
   models, power and IR drop; LVS traces the GDS's metal to the cells' pins,
   since ASAP7 has no device deck here; the fakeram macros have no layout.
-- Item 1 of issue 20: the trial (T14) and release 1.1's flow (B14) were
+- Chain order trial: the trial (T14) and release 1.1's flow (B14) were
   built again from R17's placement, and their congestion maps, layout
   pictures and worst setup endpoints at global route are read in
   `runs/t14_b14_maps.rst`: the trial's scan wiring adds no congestion in
