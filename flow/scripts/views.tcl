@@ -38,15 +38,20 @@ set_clock_latency -source 0 [all_clocks]
 set library build/views/prion_agg_$corner.lib
 write_timing_model -library_name prion_agg_[string tolower $corner] -cell_name prion_agg $library
 
-# Early clock-to-output arcs
-# write_timing_model takes every clock-to-output arc from the max analysis,
-# whose pin capacitances are the high end of the ASAP7 ranges. The min
-# analysis takes the low end, so the block's own early arrivals at the
-# outputs come sooner, by up to 26 ps at SS in R06. Each late group therefore
-# gets a rise-only and a fall-only copy, moved earlier by the spread between
-# the latest and the earliest arrival at its output. OpenSTA keeps only the
-# first of two groups that carry the same arcs, but it keeps these beside the
-# full late group, and each analysis takes the worse of parallel arcs.
+# Early clock-to-output and input-to-output arcs
+# write_timing_model takes every clock-to-output arc and every combinational
+# arc from the max analysis, whose pin capacitances are the high end of the
+# ASAP7 ranges. The min analysis takes the low end, so the block's own early
+# arrivals at the outputs come sooner, by up to 26 ps at SS in R06, and
+# scan_en to scan_out[15] came 17.1 ps sooner at SS in R18, where the path
+# runs 301 um through three repeaters: the model's one combinational arc gave
+# the late delay to the min analysis too. Each late group therefore gets a
+# rise-only and a fall-only copy, moved earlier by the spread between the
+# latest and the earliest arrival at its output, counted from the clock edge
+# for a clock-to-output group and from the input's own arrival for a
+# combinational one. OpenSTA keeps only the first of two groups that carry
+# the same arcs, but it keeps these beside the full late group, and each
+# analysis takes the worse of parallel arcs.
 
 # write_timing_model put the derates back after writing the model without them.
 unset_timing_derate
@@ -62,8 +67,14 @@ foreach port [all_outputs] {
             while {[$paths has_next]} {
                 set path [$paths next]
                 set tag [$path tag]
-                if {[lindex [split $tag] 3] eq "unclocked"
-                    || [[[$path start_path] pin] is_top_level_port]} {
+                if {[lindex [split $tag] 3] eq "unclocked"} {
+                    continue
+                }
+                set start [$path start_path]
+                if {[[$start pin] is_top_level_port]} {
+                    set input [get_full_name [$start pin]]
+                    dict lappend arrivals input:$input,$side \
+                        [expr {([$path arrival] - [$start arrival]) * 1e12}]
                     continue
                 }
                 if {![regexp {^\S+ \S+ \S+ (\S+) \^ (\S+)} $tag -> clock kind]} {
@@ -131,6 +142,24 @@ foreach line [split $text "\n"] {
             dict unset spreads $key
             lappend pairs "      timing() \{" "        related_pin : \"$clock\";" \
                 "        timing_type : rising_edge;" \
+                {*}[shifted $group cell_$edge $spread] \
+                {*}[shifted $group ${edge}_transition $slew_spread] "      \}"
+        }
+        set group {}
+    } elseif {$line eq "      \}" && [regexp {timing_type : combinational;} $group]} {
+        regexp {related_pin : "([^"]+)";} $group -> input
+        if {![regexp {timing_sense : (\S+);} $group -> sense]} {
+            error "$pin: combinational group from $input has no timing_sense"
+        }
+        foreach edge {rise fall} {
+            set key [list $pin input:$input $edge]
+            if {![dict exists $spreads $key]} {
+                error "$pin: no early $edge arrival from $input"
+            }
+            lassign [dict get $spreads $key] spread slew_spread
+            dict unset spreads $key
+            lappend pairs "      timing() \{" "        related_pin : \"$input\";" \
+                "        timing_sense : $sense;" "        timing_type : combinational;" \
                 {*}[shifted $group cell_$edge $spread] \
                 {*}[shifted $group ${edge}_transition $slew_spread] "      \}"
         }
