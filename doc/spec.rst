@@ -636,10 +636,15 @@ which loads every pin with the low end of its ASAP7 capacitance range. At SS
 the early arrivals come up to 26 ps before the late ones (run R06). OpenSTA
 takes the later of such parallel arcs in the max analysis and the earlier in
 the min analysis, so setup at the switch sees the late arcs and hold the
-early ones. Other STA tools were not tried with these models. The input
-arcs carry one value each: the setup and hold checks as the block's own STA
-makes them, and the few paths from an input straight to an output with their
-late delay.
+early ones. Other STA tools were not tried with these models. The paths
+from an input straight to an output (``scan_en`` to each ``scan_out``) get
+the same pair of early groups beside their late one. Their spread grows
+with the number of cells on the path, since each of them drives the low end
+of the pin capacitances in the min analysis. On R18's database it was 5 to
+11 ps at SS on fifteen chains and 17.1 ps on ``scan_en`` to
+``scan_out[15]``, which runs 301 um through three repeaters, and a model
+with the late delay alone was 11.2 ps off the block's early delay there. The input arcs carry one
+value each, the setup and hold checks as the block's own STA makes them.
 
 The arcs have no input slew axis and are written with an ideal transition at
 the model's pins. Behind the ``BUFx4_ASAP7_75t_L`` driver that the SDC
