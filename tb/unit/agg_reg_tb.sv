@@ -3,10 +3,9 @@
 
 module agg_reg_tb;
 
-    localparam int CLK_HALF = 625;
-    localparam int CFG_HALF = 2000;
-    localparam int CLK_PERIOD = 2 * CLK_HALF;
-    localparam int CFG_PERIOD = 2 * CFG_HALF;
+    localparam int PLAN_CLK_PERIOD = 1250;
+    localparam int PLAN_CFG_PERIOD = 4000;
+    localparam int WIRE_MAX = 1250;
     localparam int TIMEOUT = 400;
 
     localparam [15:0] ADDR_ID = 16'h0000;
@@ -66,32 +65,83 @@ module agg_reg_tb;
     endfunction
 
     // Clocks
+    function automatic int plusarg_value(string name, int default_value);
+        int value;
+        if (!$value$plusargs({name, "=%d"}, value)) begin
+            value = default_value;
+        end
+        return value;
+    endfunction
+
+    int clk_period = plusarg_value("clk_period_ps", PLAN_CLK_PERIOD);
+    int cfg_period = plusarg_value("cfg_period_ps", PLAN_CFG_PERIOD);
+    int clk_half = clk_period / 2;
+    int cfg_half = cfg_period / 2;
+    bit plan_periods = (clk_period == PLAN_CLK_PERIOD) && (cfg_period == PLAN_CFG_PERIOD);
+
     reg clk = 1'b0;
     reg cfg_clk = 1'b0;
     int phase_ps;
+    longint clk_rise_time = 0;
+    longint clk_fall_time = 0;
 
     // A slip stretches one low half of cfg_clk, as the drift between the clocks would, so
     // that a case can put a cfg_clk edge at a chosen phase against clk
     int cfg_slip = 0;
 
+    // Clock slip of the stress. Every half period of either clock moves by up to its
+    // jitter, and the cfg_clk period wanders by one ps a cycle within the drift limit, so
+    // that the phase between the clocks keeps sliding.
+    int clk_jitter = 0;
+    int cfg_jitter = 0;
+    int cfg_drift_limit = 0;
+    int cfg_drift = 0;
+
+    // Worst periods that the answer bounds must allow for
+    int clk_period_max = clk_period;
+    int cfg_period_min = cfg_period;
+
+    function automatic int jitter(int limit);
+        return (limit > 0) ? $urandom_range(0, 2 * limit) - limit : 0;
+    endfunction
+
     initial begin
-        forever #CLK_HALF clk = ~clk;
+        forever begin
+            #(clk_half + jitter(clk_jitter));
+            clk = 1'b1;
+            clk_rise_time = longint'($time);
+            #(clk_period - clk_half + jitter(clk_jitter));
+            clk = 1'b0;
+            clk_fall_time = longint'($time);
+        end
     end
 
     initial begin
         if (!$value$plusargs("cfg_phase_ps=%d", phase_ps)) begin
             phase_ps = 317;
         end
-        $display("cfg_clk phase %0d ps", phase_ps);
+        $display("clk period %0d ps, cfg_clk period %0d ps, cfg_clk phase %0d ps", clk_period, cfg_period, phase_ps);
         if (phase_ps > 0) begin
             #(phase_ps);
         end
         forever begin
-            #CFG_HALF cfg_clk = 1'b1;
-            #CFG_HALF cfg_clk = 1'b0;
+            #(cfg_half + jitter(cfg_jitter));
+            cfg_clk = 1'b1;
+            #(cfg_period - cfg_half + cfg_drift + jitter(cfg_jitter));
+            cfg_clk = 1'b0;
             if (cfg_slip > 0) begin
                 #(cfg_slip);
                 cfg_slip = 0;
+            end
+            if (cfg_drift_limit > 0) begin
+                cfg_drift = cfg_drift + $urandom_range(0, 2) - 1;
+                if (cfg_drift > cfg_drift_limit) begin
+                    cfg_drift = cfg_drift_limit;
+                end else if (cfg_drift < -cfg_drift_limit) begin
+                    cfg_drift = -cfg_drift_limit;
+                end
+            end else begin
+                cfg_drift = 0;
             end
         end
     end
@@ -624,22 +674,34 @@ module agg_reg_tb;
     bit outstanding_late = 1'b0;
     int outstanding_low_edge = 0;
 
-    // Latest edge by which reg_ack must be seen, derived with 1250 ps crossing wires. A
-    // core access takes at most 6 edges from its request, 15 from the last low edge of a
-    // cfg reset and 5 from the end of a core reset, and a zero mask write one more.
+    // Latest edge by which reg_ack must be seen, derived with crossing wires at their
+    // bound and the slowest clk and fastest cfg_clk periods of the run. From the edge that
+    // takes a core access, the request rises one edge later, is served three clk edges
+    // after it lands (six for a zero mask write), and the acknowledge takes three edges
+    // after it lands. A cfg reset adds two trips of the reset handshake, each three clk
+    // edges and three cfg_clk edges with both wires, and the edge that takes the access.
+    // At the plan's periods this gives 6 edges from the request, 15 from the last low edge
+    // of a cfg reset and 5 from the end of a core reset, and a zero mask write one more.
+    function automatic int edges_within(int span);
+        return span / cfg_period_min;
+    endfunction
+
     function automatic int answer_limit();
-        int flush;
+        int serve_span;
+        int echo_span;
         int limit;
-        flush = outstanding_flush ? 1 : 0;
         if (outstanding_local) begin
             return outstanding_edge + 1;
         end
-        limit = outstanding_edge + 6 + flush;
-        if (cfg_low_edge + 15 + flush > limit) begin
-            limit = cfg_low_edge + 15 + flush;
+        serve_span = 2 * WIRE_MAX + (outstanding_flush ? 6 : 3) * clk_period_max;
+        echo_span = 2 * WIRE_MAX + 3 * clk_period_max;
+        limit = outstanding_edge + 5 + edges_within(serve_span);
+        if (cfg_low_edge + 12 + 2 * edges_within(echo_span) + edges_within(serve_span) > limit) begin
+            limit = cfg_low_edge + 12 + 2 * edges_within(echo_span) + edges_within(serve_span);
         end
-        if (outstanding_touched && core_reset_rise_edge + 5 + flush > limit) begin
-            limit = core_reset_rise_edge + 5 + flush;
+        serve_span = WIRE_MAX + (outstanding_flush ? 4 : 1) * clk_period_max;
+        if (outstanding_touched && core_reset_rise_edge + 5 + edges_within(serve_span) > limit) begin
+            limit = core_reset_rise_edge + 5 + edges_within(serve_span);
         end
         return limit;
     endfunction
@@ -862,13 +924,13 @@ module agg_reg_tb;
 
     always @(posedge gated_clk) begin
         gated_rises++;
-        if (int'($time % (2 * CLK_HALF)) != CLK_HALF) begin
+        if (longint'($time) != clk_rise_time) begin
             violation("gated_clk rose away from a clk rising edge");
         end
     end
 
     always @(negedge gated_clk) begin
-        if (int'($time % (2 * CLK_HALF)) != 0) begin
+        if (longint'($time) != clk_fall_time) begin
             violation("gated_clk fell away from a clk falling edge");
         end
     end
@@ -987,9 +1049,9 @@ module agg_reg_tb;
         if (!cfg_clk) begin
             violation("align_cfg called with cfg_clk low");
         end
-        nominal = cfg_edge_time + longint'(ahead) * longint'(CFG_PERIOD);
-        error = (longint'(CLK_HALF) - longint'(offset) - nominal) % longint'(CLK_PERIOD);
-        cfg_slip = int'((error + longint'(CLK_PERIOD)) % longint'(CLK_PERIOD));
+        nominal = cfg_edge_time + longint'(ahead) * longint'(cfg_period);
+        error = (clk_rise_time - longint'(offset) - nominal) % longint'(clk_period);
+        cfg_slip = int'((error + longint'(clk_period)) % longint'(clk_period));
     endtask
 
     // A hung port is freed by a sampled cfg reset, so that the next case still runs
@@ -1058,14 +1120,14 @@ module agg_reg_tb;
         set_held_delays(map);
         set_read_delays(map);
         flushes = flush_count;
-        release_shift = longint'(offset) - longint'(2 * CLK_PERIOD - 1);
+        release_shift = longint'(offset) - longint'(2 * clk_period - 1);
         fork
             access(1'b1, ADDR_MASK + 16'd4, data, read_data, latency, completed);
             begin
                 wait (request_seen);
                 cfg_edge();
                 align_cfg(-offset, 2);
-                reset_time = cfg_edge_time + longint'(2 * CFG_PERIOD) + longint'(cfg_slip);
+                reset_time = cfg_edge_time + longint'(2 * cfg_period) + longint'(cfg_slip);
                 fork
                     begin
                         #(reset_time + release_shift - longint'($time));
@@ -1194,10 +1256,10 @@ module agg_reg_tb;
         repeat (16) clk_edge();
         cfg_edge();
         align_cfg(-offset, 2);
-        change_time = cfg_edge_time + longint'(2 * CFG_PERIOD) + longint'(cfg_slip) - longint'(offset);
+        change_time = cfg_edge_time + longint'(2 * cfg_period) + longint'(cfg_slip) - longint'(offset);
         fork
             begin
-                #(change_time - longint'(CLK_PERIOD) + 1 - longint'($time));
+                #(change_time - longint'(clk_period) + 1 - longint'($time));
                 rst_n <= !assert_reset;
             end
             begin
@@ -1205,13 +1267,13 @@ module agg_reg_tb;
                 access(1'b0, ADDR_STATUS, 32'h0, read_data, latency, completed);
             end
         join
-        age = offset + (point - 1) * CFG_PERIOD;
-        if (age > 2 * CFG_PERIOD + core_reset_delay) begin
+        age = offset + (point - 1) * cfg_period;
+        if (age > 2 * cfg_period + core_reset_delay) begin
             expected = assert_reset ? STATUS_IN_RESET : STATUS_RUNNING;
         end else begin
             expected = assert_reset ? STATUS_RUNNING : STATUS_IN_RESET;
         end
-        if (age != 2 * CFG_PERIOD + core_reset_delay) begin
+        if (age != 2 * cfg_period + core_reset_delay) begin
             check(completed && read_data == expected,
                   $sformatf("STATUS %0d ps after the core reset register %s gave %h, expected %h",
                             age, assert_reset ? "fell" : "rose", read_data, expected));
@@ -1372,339 +1434,344 @@ module agg_reg_tb;
         read_register(ADDR_MASK + 16'd20, 32'hA5A5_0001);
         traffic_on = 1'b1;
 
-        // Local registers
-        write_register(ADDR_ID, 32'hFFFF_FFFF);
-        read_register(ADDR_ID, ID_VALUE);
-        write_register(ADDR_STATUS, 32'hFFFF_FFFF);
-        read_register(ADDR_STATUS, STATUS_RUNNING);
-        foreach (LOCAL_SPARE[i]) begin
-            write_register(LOCAL_SPARE[i], 32'hDEAD_BEEF);
-            read_register(LOCAL_SPARE[i], 32'h0);
-        end
+        // The directed cases below count edges and phases at the plan's periods
+        if (plan_periods) begin
+            // Local registers
+            write_register(ADDR_ID, 32'hFFFF_FFFF);
+            read_register(ADDR_ID, ID_VALUE);
+            write_register(ADDR_STATUS, 32'hFFFF_FFFF);
+            read_register(ADDR_STATUS, STATUS_RUNNING);
+            foreach (LOCAL_SPARE[i]) begin
+                write_register(LOCAL_SPARE[i], 32'hDEAD_BEEF);
+                read_register(LOCAL_SPARE[i], 32'h0);
+            end
 
-        // Job masks
-        for (int j = 0; j < 16; j++) begin
-            pattern[j] = {$urandom} | 32'h1;
-            write_register(ADDR_MASK + 16'(4 * j), pattern[j]);
-        end
-        for (int j = 0; j < 16; j++) begin
-            read_register(ADDR_MASK + 16'(4 * j), pattern[j]);
-        end
+            // Job masks
+            for (int j = 0; j < 16; j++) begin
+                pattern[j] = {$urandom} | 32'h1;
+                write_register(ADDR_MASK + 16'(4 * j), pattern[j]);
+            end
+            for (int j = 0; j < 16; j++) begin
+                read_register(ADDR_MASK + 16'(4 * j), pattern[j]);
+            end
 
-        // Counters under random traffic, and writes to them ignored
-        for (int k = 1; k <= 6; k++) begin
-            read_counter(k, value);
-            check(value != 32'h0, $sformatf("COUNT kind %0d moved under traffic", k));
-            write_register(ADDR_COUNT + 16'(4 * (k - 1)), 32'h0);
-        end
-        for (int k = 1; k <= 6; k++) begin
-            read_counter(k, value);
-        end
+            // Counters under random traffic, and writes to them ignored
+            for (int k = 1; k <= 6; k++) begin
+                read_counter(k, value);
+                check(value != 32'h0, $sformatf("COUNT kind %0d moved under traffic", k));
+                write_register(ADDR_COUNT + 16'(4 * (k - 1)), 32'h0);
+            end
+            for (int k = 1; k <= 6; k++) begin
+                read_counter(k, value);
+            end
 
-        // Unmapped core addresses read zero and ignore writes, zero included
-        foreach (CORE_SPARE[i]) begin
-            write_register(CORE_SPARE[i], 32'h0);
-            write_register(CORE_SPARE[i], 32'h1234_5678);
-            read_register(CORE_SPARE[i], 32'h0);
-        end
-        for (int j = 0; j < 16; j++) begin
-            read_register(ADDR_MASK + 16'(4 * j), pattern[j]);
-        end
+            // Unmapped core addresses read zero and ignore writes, zero included
+            foreach (CORE_SPARE[i]) begin
+                write_register(CORE_SPARE[i], 32'h0);
+                write_register(CORE_SPARE[i], 32'h1234_5678);
+                read_register(CORE_SPARE[i], 32'h0);
+            end
+            for (int j = 0; j < 16; j++) begin
+                read_register(ADDR_MASK + 16'(4 * j), pattern[j]);
+            end
 
-        // Exact counts: kinds 1 to 6 take k + 2 beats each, kinds 0 and 7 and idle cycles none
-        traffic_on = 1'b0;
-        cfg_cycles(4);
-        for (int k = 1; k <= 6; k++) begin
-            read_counter(k, count_before[k]);
-        end
-        for (int k = 1; k <= 6; k++) begin
-            repeat (k + 2) beat_queue.push_back({1'b1, 3'(k)});
-            beat_queue.push_back({1'b0, 3'(k)});
-            beat_queue.push_back({1'b1, 3'd0});
-            beat_queue.push_back({1'b1, 3'd7});
-        end
-        cfg_cycles(30);
-        for (int k = 1; k <= 6; k++) begin
-            read_counter(k, value);
-            check(value == count_before[k] + 32'(k + 2), $sformatf("COUNT kind %0d counted %0d beats", k, value - count_before[k]));
-        end
+            // Exact counts: kinds 1 to 6 take k + 2 beats each, kinds 0 and 7 and idle cycles none
+            traffic_on = 1'b0;
+            cfg_cycles(4);
+            for (int k = 1; k <= 6; k++) begin
+                read_counter(k, count_before[k]);
+            end
+            for (int k = 1; k <= 6; k++) begin
+                repeat (k + 2) beat_queue.push_back({1'b1, 3'(k)});
+                beat_queue.push_back({1'b0, 3'(k)});
+                beat_queue.push_back({1'b1, 3'd0});
+                beat_queue.push_back({1'b1, 3'd7});
+            end
+            cfg_cycles(30);
+            for (int k = 1; k <= 6; k++) begin
+                read_counter(k, value);
+                check(value == count_before[k] + 32'(k + 2), $sformatf("COUNT kind %0d counted %0d beats", k, value - count_before[k]));
+            end
 
-        // Counter wrap, preset through the hierarchy
-        clk_edge();
-        core.counter[3].value = 32'hFFFF_FFFE;
-        model_count[3] = 32'hFFFF_FFFE;
-        repeat (3) beat_queue.push_back({1'b1, 3'd3});
-        cfg_edge();
-        cfg_cycles(10);
-        read_counter(3, value);
-        check(value == 32'h1, "COUNT_DUPLICATE wraps to 1");
-        traffic_on = 1'b1;
+            // Counter wrap, preset through the hierarchy
+            clk_edge();
+            core.counter[3].value = 32'hFFFF_FFFE;
+            model_count[3] = 32'hFFFF_FFFE;
+            repeat (3) beat_queue.push_back({1'b1, 3'd3});
+            cfg_edge();
+            cfg_cycles(10);
+            read_counter(3, value);
+            check(value == 32'h1, "COUNT_DUPLICATE wraps to 1");
+            traffic_on = 1'b1;
 
-        // Flush on a zero write, at both ends of the job range and on a mask already zero
-        flush_job_mask(0);
-        flush_job_mask(15);
-        flush_job_mask(7);
-        flush_job_mask(7);
-        read_register(ADDR_MASK + 16'd28, 32'h0);
-        write_register(ADDR_MASK + 16'd28, 32'h0000_0003);
-        read_register(ADDR_MASK + 16'd28, 32'h0000_0003);
-        read_register(ADDR_MASK + 16'd4, pattern[1]);
+            // Flush on a zero write, at both ends of the job range and on a mask already zero
+            flush_job_mask(0);
+            flush_job_mask(15);
+            flush_job_mask(7);
+            flush_job_mask(7);
+            read_register(ADDR_MASK + 16'd28, 32'h0);
+            write_register(ADDR_MASK + 16'd28, 32'h0000_0003);
+            read_register(ADDR_MASK + 16'd28, 32'h0000_0003);
+            read_register(ADDR_MASK + 16'd4, pattern[1]);
 
-        // cfg reset under reg_ack of a local read
-        reg_req <= 1'b1;
-        reg_addr <= ADDR_ID;
-        reg_wr <= 1'b0;
-        cfg_edge();
-        cfg_edge();
-        check(reg_ack, "local read acknowledged");
-        cfg_rst_n <= 1'b0;
-        cfg_edge();
-        reg_req <= 1'b0;
-        cfg_edge();
-        check(!reg_ack && reg_rdata == 32'h0, "cfg reset clears reg_ack and reg_rdata");
-        cfg_rst_n <= 1'b1;
-        access(1'b0, ADDR_STATUS, 32'h0, value, latency, completed);
-        check(completed && value == STATUS_RUNNING && latency == 1, "STATUS on the first edge out of cfg reset");
+            // cfg reset under reg_ack of a local read
+            reg_req <= 1'b1;
+            reg_addr <= ADDR_ID;
+            reg_wr <= 1'b0;
+            cfg_edge();
+            cfg_edge();
+            check(reg_ack, "local read acknowledged");
+            cfg_rst_n <= 1'b0;
+            cfg_edge();
+            reg_req <= 1'b0;
+            cfg_edge();
+            check(!reg_ack && reg_rdata == 32'h0, "cfg reset clears reg_ack and reg_rdata");
+            cfg_rst_n <= 1'b1;
+            access(1'b0, ADDR_STATUS, 32'h0, value, latency, completed);
+            check(completed && value == STATUS_RUNNING && latency == 1, "STATUS on the first edge out of cfg reset");
 
-        // cfg reset before the request crosses: the write is dropped
-        reg_req <= 1'b1;
-        reg_wr <= 1'b1;
-        reg_addr <= ADDR_MASK + 16'd8;
-        reg_wdata <= 32'h0BAD_0BAD;
-        cfg_edge();
-        cfg_rst_n <= 1'b0;
-        cfg_edge();
-        reg_req <= 1'b0;
-        cfg_rst_n <= 1'b1;
-        access(1'b0, ADDR_MASK + 16'd8, 32'h0, value, latency, completed);
-        check(completed && value == pattern[2], "write dropped by an early cfg reset");
+            // cfg reset before the request crosses: the write is dropped
+            reg_req <= 1'b1;
+            reg_wr <= 1'b1;
+            reg_addr <= ADDR_MASK + 16'd8;
+            reg_wdata <= 32'h0BAD_0BAD;
+            cfg_edge();
+            cfg_rst_n <= 1'b0;
+            cfg_edge();
+            reg_req <= 1'b0;
+            cfg_rst_n <= 1'b1;
+            access(1'b0, ADDR_MASK + 16'd8, 32'h0, value, latency, completed);
+            check(completed && value == pattern[2], "write dropped by an early cfg reset");
 
-        // The port takes a core access only once the core side has shown its handshake
-        // reset and release, at most 8 edges after the release of a one-edge cfg reset
-        // with 1250 ps crossing wires. It can be sooner when the synchronizer still shows
-        // the reset before, as here after the local read's reset.
-        check(load_edge == ready_edge && ready_edge > cfg_release_edge && ready_edge <= cfg_release_edge + 8,
-              $sformatf("core access loaded at edge %0d, first edge allowed after the reset handshake %0d, release at %0d",
-                        load_edge, ready_edge, cfg_release_edge));
+            // The port takes a core access only once the core side has shown its handshake
+            // reset and release, at most 8 edges after the release of a one-edge cfg reset
+            // with 1250 ps crossing wires. It can be sooner when the synchronizer still shows
+            // the reset before, as here after the local read's reset.
+            check(load_edge == ready_edge && ready_edge > cfg_release_edge && ready_edge <= cfg_release_edge + 8,
+                  $sformatf("core access loaded at edge %0d, first edge allowed after the reset handshake %0d, release at %0d",
+                            load_edge, ready_edge, cfg_release_edge));
 
-        // cfg reset under reg_ack of a core write: the write stands
-        reg_req <= 1'b1;
-        reg_wr <= 1'b1;
-        reg_addr <= ADDR_MASK + 16'd12;
-        reg_wdata <= 32'h0000_F00D;
-        wait (reg_ack);
-        cfg_edge();
-        cfg_rst_n <= 1'b0;
-        cfg_edge();
-        reg_req <= 1'b0;
-        cfg_rst_n <= 1'b1;
-        read_register(ADDR_MASK + 16'd12, 32'h0000_F00D);
+            // cfg reset under reg_ack of a core write: the write stands
+            reg_req <= 1'b1;
+            reg_wr <= 1'b1;
+            reg_addr <= ADDR_MASK + 16'd12;
+            reg_wdata <= 32'h0000_F00D;
+            wait (reg_ack);
+            cfg_edge();
+            cfg_rst_n <= 1'b0;
+            cfg_edge();
+            reg_req <= 1'b0;
+            cfg_rst_n <= 1'b1;
+            read_register(ADDR_MASK + 16'd12, 32'h0000_F00D);
 
-        // cfg reset during the flush wait: the flush still lands
-        pattern[9] = 32'h0000_0100;
-        write_register(ADDR_MASK + 16'd36, pattern[9]);
-        reg_req <= 1'b1;
-        reg_wr <= 1'b1;
-        reg_addr <= ADDR_MASK + 16'd36;
-        reg_wdata <= 32'h0;
-        wait (core_request);
-        cfg_edge();
-        cfg_rst_n <= 1'b0;
-        reg_req <= 1'b0;
-        cfg_edge();
-        cfg_rst_n <= 1'b1;
-        access(1'b0, ADDR_MASK + 16'd36, 32'h0, value, latency, completed);
-        check(completed && value == 32'h0, "JOB_MASK[9] after a cfg reset in its flush");
-        check(flush_seen_edge == mask_change_edge[9] + 3, "flush of job 9 three edges after its mask cleared");
+            // cfg reset during the flush wait: the flush still lands
+            pattern[9] = 32'h0000_0100;
+            write_register(ADDR_MASK + 16'd36, pattern[9]);
+            reg_req <= 1'b1;
+            reg_wr <= 1'b1;
+            reg_addr <= ADDR_MASK + 16'd36;
+            reg_wdata <= 32'h0;
+            wait (core_request);
+            cfg_edge();
+            cfg_rst_n <= 1'b0;
+            reg_req <= 1'b0;
+            cfg_edge();
+            cfg_rst_n <= 1'b1;
+            access(1'b0, ADDR_MASK + 16'd36, 32'h0, value, latency, completed);
+            check(completed && value == 32'h0, "JOB_MASK[9] after a cfg reset in its flush");
+            check(flush_seen_edge == mask_change_edge[9] + 3, "flush of job 9 three edges after its mask cleared");
 
-        // cfg reset while the core acknowledge crosses, then a read of another mask at once
-        reg_req <= 1'b1;
-        reg_wr <= 1'b0;
-        reg_addr <= ADDR_MASK + 16'd4;
-        wait (core_acknowledge);
-        cfg_edge();
-        cfg_rst_n <= 1'b0;
-        cfg_edge();
-        reg_req <= 1'b0;
-        cfg_rst_n <= 1'b1;
-        access(1'b0, ADDR_MASK + 16'd12, 32'h0, value, latency, completed);
-        check(completed && value == 32'h0000_F00D, "fresh read after a cfg reset under the core acknowledge");
-        read_register(ADDR_MASK + 16'd4, pattern[1]);
-
-        // One-cycle cfg reset while a read crosses, at several phases
-        for (int i = 0; i < 10; i++) begin
+            // cfg reset while the core acknowledge crosses, then a read of another mask at once
             reg_req <= 1'b1;
             reg_wr <= 1'b0;
             reg_addr <= ADDR_MASK + 16'd4;
-            wait (core_request);
-            #1;
-            if (i % 2 == 1) begin
-                cfg_edge();
-            end
+            wait (core_acknowledge);
+            cfg_edge();
             cfg_rst_n <= 1'b0;
             cfg_edge();
             reg_req <= 1'b0;
             cfg_rst_n <= 1'b1;
             access(1'b0, ADDR_MASK + 16'd12, 32'h0, value, latency, completed);
-            check(completed && value == 32'h0000_F00D, "read after a one-cycle cfg reset");
-            cfg_cycles(i % 5);
-        end
+            check(completed && value == 32'h0000_F00D, "fresh read after a cfg reset under the core acknowledge");
+            read_register(ADDR_MASK + 16'd4, pattern[1]);
 
-        // Core reset under the acknowledge of a write: the handshake ends normally and the write is lost
-        fork
-            write_register(ADDR_MASK + 16'd44, 32'h1111_2222);
-            begin
-                @(posedge core_acknowledge);
+            // One-cycle cfg reset while a read crosses, at several phases
+            for (int i = 0; i < 10; i++) begin
+                reg_req <= 1'b1;
+                reg_wr <= 1'b0;
+                reg_addr <= ADDR_MASK + 16'd4;
+                wait (core_request);
                 #1;
-                rst_n <= 1'b0;
-                repeat (2) clk_edge();
-                rst_n <= 1'b1;
+                if (i % 2 == 1) begin
+                    cfg_edge();
+                end
+                cfg_rst_n <= 1'b0;
+                cfg_edge();
+                reg_req <= 1'b0;
+                cfg_rst_n <= 1'b1;
+                access(1'b0, ADDR_MASK + 16'd12, 32'h0, value, latency, completed);
+                check(completed && value == 32'h0000_F00D, "read after a one-cycle cfg reset");
+                cfg_cycles(i % 5);
             end
-        join
-        for (int j = 0; j < 16; j++) begin
-            pattern[j] = 32'h0;
-        end
-        read_register(ADDR_MASK + 16'd44, 32'h0);
-        read_register(ADDR_MASK + 16'd4, 32'h0);
-        for (int k = 1; k <= 6; k++) begin
-            read_counter(k, value);
-        end
 
-        // Core reset under the acknowledge of a read, outlasting the handshake
-        write_register(ADDR_MASK + 16'd48, 32'h0000_00F0);
-        fork
-            read_register(ADDR_MASK + 16'd48, 32'h0000_00F0);
-            begin
-                @(posedge core_acknowledge);
-                #1;
-                rst_n <= 1'b0;
+            // Core reset under the acknowledge of a write: the handshake ends normally and the write is lost
+            fork
+                write_register(ADDR_MASK + 16'd44, 32'h1111_2222);
+                begin
+                    @(posedge core_acknowledge);
+                    #1;
+                    rst_n <= 1'b0;
+                    repeat (2) clk_edge();
+                    rst_n <= 1'b1;
+                end
+            join
+            for (int j = 0; j < 16; j++) begin
+                pattern[j] = 32'h0;
             end
-        join
-        cfg_cycles(2);
-        read_register(ADDR_STATUS, STATUS_IN_RESET);
-        fork
-            read_register(ADDR_MASK + 16'd48, 32'h0);
-            begin
-                repeat (30) clk_edge();
-                rst_n <= 1'b1;
+            read_register(ADDR_MASK + 16'd44, 32'h0);
+            read_register(ADDR_MASK + 16'd4, 32'h0);
+            for (int k = 1; k <= 6; k++) begin
+                read_counter(k, value);
             end
-        join
-        check(serve_edge == rst_release_edge + 1, "read served on the first cycle out of core reset");
-        cfg_cycles(2);
-        read_register(ADDR_STATUS, STATUS_RUNNING);
 
-        // Core reset during the flush wait: the acknowledge still comes
-        write_register(ADDR_MASK + 16'd52, 32'h0000_0001);
-        fork
-            write_register(ADDR_MASK + 16'd52, 32'h0);
-            begin
-                wait (job_mask[32*13 +: 32] == 32'h0);
-                #1;
-                rst_n <= 1'b0;
-                repeat (2) clk_edge();
-                rst_n <= 1'b1;
-            end
-        join
-        check(ack_rise_edge >= serve_edge + 3, "acknowledge of a flush cut by a core reset");
-        write_register(ADDR_MASK + 16'd52, 32'h0000_0002);
-        read_register(ADDR_MASK + 16'd52, 32'h0000_0002);
+            // Core reset under the acknowledge of a read, outlasting the handshake
+            write_register(ADDR_MASK + 16'd48, 32'h0000_00F0);
+            fork
+                read_register(ADDR_MASK + 16'd48, 32'h0000_00F0);
+                begin
+                    @(posedge core_acknowledge);
+                    #1;
+                    rst_n <= 1'b0;
+                end
+            join
+            cfg_cycles(2);
+            read_register(ADDR_STATUS, STATUS_IN_RESET);
+            fork
+                read_register(ADDR_MASK + 16'd48, 32'h0);
+                begin
+                    repeat (30) clk_edge();
+                    rst_n <= 1'b1;
+                end
+            join
+            check(serve_edge == rst_release_edge + 1, "read served on the first cycle out of core reset");
+            cfg_cycles(2);
+            read_register(ADDR_STATUS, STATUS_RUNNING);
 
-        // Random accesses under traffic
-        for (int i = 0; i < 300; i++) begin
-            reg [15:0] address;
-            int choice;
-            choice = $urandom_range(0, 9);
-            if (choice < 5) begin
-                address = ADDR_MASK + 16'(4 * $urandom_range(0, 15));
-            end else if (choice < 8) begin
-                address = ADDR_COUNT + 16'(4 * $urandom_range(0, 5));
-            end else if (choice < 9) begin
-                address = 16'($urandom_range(0, 3));
-            end else begin
-                address = 16'($urandom);
-            end
-            if ($urandom_range(0, 1) == 1) begin
-                access(1'b1, address, ($urandom_range(0, 3) == 0) ? 32'h0 : $urandom, value, latency, completed);
-                check(completed && value == 32'h0, $sformatf("random write to %h", address));
-            end else begin
-                access(1'b0, address, 32'h0, value, latency, completed);
-                if (address == ADDR_ID) begin
-                    check(completed && value == ID_VALUE, "random read of ID");
-                end else if (address == ADDR_STATUS) begin
-                    check(completed && value == STATUS_RUNNING, "random read of STATUS");
-                end else if (address < 16'h0100) begin
-                    check(completed && value == 32'h0, $sformatf("random read of %h", address));
+            // Core reset during the flush wait: the acknowledge still comes
+            write_register(ADDR_MASK + 16'd52, 32'h0000_0001);
+            fork
+                write_register(ADDR_MASK + 16'd52, 32'h0);
+                begin
+                    wait (job_mask[32*13 +: 32] == 32'h0);
+                    #1;
+                    rst_n <= 1'b0;
+                    repeat (2) clk_edge();
+                    rst_n <= 1'b1;
+                end
+            join
+            check(ack_rise_edge >= serve_edge + 3, "acknowledge of a flush cut by a core reset");
+            write_register(ADDR_MASK + 16'd52, 32'h0000_0002);
+            read_register(ADDR_MASK + 16'd52, 32'h0000_0002);
+
+            // Random accesses under traffic
+            for (int i = 0; i < 300; i++) begin
+                reg [15:0] address;
+                int choice;
+                choice = $urandom_range(0, 9);
+                if (choice < 5) begin
+                    address = ADDR_MASK + 16'(4 * $urandom_range(0, 15));
+                end else if (choice < 8) begin
+                    address = ADDR_COUNT + 16'(4 * $urandom_range(0, 5));
+                end else if (choice < 9) begin
+                    address = 16'($urandom_range(0, 3));
                 end else begin
-                    check(completed && value == serve_read_value, $sformatf("random read of %h", address));
+                    address = 16'($urandom);
+                end
+                if ($urandom_range(0, 1) == 1) begin
+                    access(1'b1, address, ($urandom_range(0, 3) == 0) ? 32'h0 : $urandom, value, latency, completed);
+                    check(completed && value == 32'h0, $sformatf("random write to %h", address));
+                end else begin
+                    access(1'b0, address, 32'h0, value, latency, completed);
+                    if (address == ADDR_ID) begin
+                        check(completed && value == ID_VALUE, "random read of ID");
+                    end else if (address == ADDR_STATUS) begin
+                        check(completed && value == STATUS_RUNNING, "random read of STATUS");
+                    end else if (address < 16'h0100) begin
+                        check(completed && value == 32'h0, $sformatf("random read of %h", address));
+                    end else begin
+                        check(completed && value == serve_read_value, $sformatf("random read of %h", address));
+                    end
+                end
+                cfg_cycles($urandom_range(0, 3));
+            end
+
+            // Clock gate on the kit cell
+            count_gated(1'b0, 1'b0, 8);
+            count_gated(1'b1, 1'b0, 8);
+            count_gated(1'b0, 1'b1, 8);
+            count_gated(1'b1, 1'b1, 8);
+            count_gated(1'b0, 1'b0, 8);
+            start_rises = gated_rises;
+            clk_edge();
+            #200;
+            gate_enable = 1'b1;
+            clk_edge();
+            #200;
+            gate_enable = 1'b0;
+            repeat (4) clk_edge();
+            check(gated_rises - start_rises == 1, "enable changed while clk is high passes one edge");
+
+            // Unsampled cfg_rst_n level during a core read and a core write
+            begin_section("unsampled cfg reset");
+            write_register(ADDR_MASK + 16'd4, 32'h0000_0003);
+            for (int write = 0; write < 2; write++) begin
+                for (int point = 0; point < 12; point++) begin
+                    for (int step = 0; step < 32; step++) begin
+                        glitch_case(write == 1, point, 62 + 125 * step);
+                    end
                 end
             end
-            cfg_cycles($urandom_range(0, 3));
-        end
 
-        // Clock gate on the kit cell
-        count_gated(1'b0, 1'b0, 8);
-        count_gated(1'b1, 1'b0, 8);
-        count_gated(1'b0, 1'b1, 8);
-        count_gated(1'b1, 1'b1, 8);
-        count_gated(1'b0, 1'b0, 8);
-        start_rises = gated_rises;
-        clk_edge();
-        #200;
-        gate_enable = 1'b1;
-        clk_edge();
-        #200;
-        gate_enable = 1'b0;
-        repeat (4) clk_edge();
-        check(gated_rises - start_rises == 1, "enable changed while clk is high passes one edge");
-
-        // Unsampled cfg_rst_n level during a core read and a core write
-        begin_section("unsampled cfg reset");
-        write_register(ADDR_MASK + 16'd4, 32'h0000_0003);
-        for (int write = 0; write < 2; write++) begin
-            for (int point = 0; point < 12; point++) begin
-                for (int step = 0; step < 32; step++) begin
-                    glitch_case(write == 1, point, 62 + 125 * step);
+            // cfg reset of a write waiting through a core reset, around the release
+            begin_section("cfg reset at core reset release");
+            for (int step = 0; step <= 44; step++) begin
+                for (int map = MAP_RISING; map <= MAP_FALLING; map++) begin
+                    release_case(-1500 + 125 * step, map, 32'h0000_0003);
+                    release_case(-1500 + 125 * step, map, 32'h8000_0003);
                 end
             end
-        end
+            set_held_delays(MAP_RISING);
+            set_read_delays(MAP_RISING);
+            $display("cut write took effect at release offsets up to %0d ps and was dropped from %0d ps",
+                     release_served_max, release_dropped_min);
 
-        // cfg reset of a write waiting through a core reset, around the release
-        begin_section("cfg reset at core reset release");
-        for (int step = 0; step <= 44; step++) begin
-            for (int map = MAP_RISING; map <= MAP_FALLING; map++) begin
-                release_case(-1500 + 125 * step, map, 32'h0000_0003);
-                release_case(-1500 + 125 * step, map, 32'h8000_0003);
-            end
-        end
-        set_held_delays(MAP_RISING);
-        set_read_delays(MAP_RISING);
-        $display("cut write took effect at release offsets up to %0d ps and was dropped from %0d ps",
-                 release_served_max, release_dropped_min);
-
-        // Acknowledge of a cut access against the next access
-        begin_section("cut access acknowledge");
-        write_register(ADDR_MASK + 16'd8, CUT_SECOND);
-        for (int kind = 0; kind < 3; kind++) begin
-            for (int point = 0; point < 15; point++) begin
-                for (int step = 0; step < 10; step++) begin
-                    cut_case(kind, point, 62 + 125 * step, 1'b0);
-                    cut_case(kind, point, 62 + 125 * step, 1'b1);
+            // Acknowledge of a cut access against the next access
+            begin_section("cut access acknowledge");
+            write_register(ADDR_MASK + 16'd8, CUT_SECOND);
+            for (int kind = 0; kind < 3; kind++) begin
+                for (int point = 0; point < 15; point++) begin
+                    for (int step = 0; step < 10; step++) begin
+                        cut_case(kind, point, 62 + 125 * step, 1'b0);
+                        cut_case(kind, point, 62 + 125 * step, 1'b1);
+                    end
                 end
             end
-        end
 
-        // STATUS.CORE_RESET against the core reset register
-        begin_section("status age");
-        for (int assert_reset = 0; assert_reset < 2; assert_reset++) begin
-            for (int point = 1; point <= 4; point++) begin
-                for (int step = 0; step < 32; step++) begin
-                    status_case(assert_reset == 1, point, 62 + 125 * step);
+            // STATUS.CORE_RESET against the core reset register
+            begin_section("status age");
+            for (int assert_reset = 0; assert_reset < 2; assert_reset++) begin
+                for (int point = 1; point <= 4; point++) begin
+                    for (int step = 0; step < 32; step++) begin
+                        status_case(assert_reset == 1, point, 62 + 125 * step);
+                    end
                 end
             end
+            clk_edge();
+            rst_n <= 1'b1;
+            cfg_cycles(4);
+        end else begin
+            $display("directed, unsampled cfg reset, cfg reset at core reset release, cut access acknowledge and status age run at the plan's periods only");
         end
-        clk_edge();
-        rst_n <= 1'b1;
-        cfg_cycles(4);
 
         // Random resets of both kinds under random accesses
         begin_section("stress");
