@@ -25,6 +25,9 @@ module agg_reg_tb;
     // Addresses that hold no register
     localparam logic [15:0] LOCAL_SPARE [8] = '{16'h0001, 16'h0002, 16'h0003, 16'h0005,
                                                  16'h0008, 16'h0080, 16'h00FC, 16'h00FF};
+    // High or low levels of cfg_rst_n that fall between two edges, in ps
+    localparam int UNSAMPLED_WIDTHS [4] = '{1, 500, 2000, 3900};
+
     localparam logic [15:0] CORE_SPARE [12] = '{16'h0101, 16'h0102, 16'h0103, 16'h0140,
                                                  16'h01FC, 16'h0202, 16'h0218, 16'h021C,
                                                  16'h0300, 16'h1100, 16'h8100, 16'hFFFC};
@@ -177,6 +180,20 @@ module agg_reg_tb;
     localparam int MAP_RISING = 0;
     localparam int MAP_FALLING = 1;
     localparam int MAP_RANDOM = 2;
+    localparam int MAP_FULL = 3;
+    localparam int MAP_ZERO = 4;
+
+    // A fifth of these draws are exactly 0 ps and a tenth exactly at the bound
+    function automatic int draw_wire();
+        int choice;
+        choice = $urandom_range(0, 9);
+        if (choice < 2) begin
+            return 0;
+        end else if (choice == 2) begin
+            return WIRE_MAX;
+        end
+        return $urandom_range(0, WIRE_MAX);
+    endfunction
 
     int request_delay;
     int acknowledge_delay;
@@ -195,13 +212,25 @@ module agg_reg_tb;
             return rising;
         end else if (map == MAP_FALLING) begin
             return 1250 - rising;
+        end else if (map == MAP_FULL) begin
+            return draw_wire();
+        end else if (map == MAP_ZERO) begin
+            return 0;
         end
         return $urandom_range(50, 1200);
     endfunction
 
     // The write flag is the slowest bit in both spreads
     function automatic void set_held_delays(int map);
-        write_delay = (map == MAP_RANDOM) ? $urandom_range(50, 1200) : 1200;
+        if (map == MAP_RANDOM) begin
+            write_delay = $urandom_range(50, 1200);
+        end else if (map == MAP_FULL) begin
+            write_delay = draw_wire();
+        end else if (map == MAP_ZERO) begin
+            write_delay = 0;
+        end else begin
+            write_delay = 1200;
+        end
         for (int i = 0; i < 16; i++) begin
             address_delay[i] = spread_delay(i, 16, map);
         end
@@ -228,36 +257,167 @@ module agg_reg_tb;
                  request_delay, acknowledge_delay, core_reset_delay, handshake_reset_delay, in_reset_delay);
     end
 
-    reg request_to_core = 1'b0;
-    reg write_to_core = 1'b0;
+    wire request_to_core;
+    wire write_to_core;
     wire [15:0] address_to_core;
     wire [31:0] data_to_core;
-    reg acknowledge_to_port = 1'b0;
+    wire acknowledge_to_port;
     wire [31:0] read_data_to_port;
-    reg core_reset_to_port = 1'b0;
-    reg handshake_reset_to_core = 1'b0;
-    reg in_reset_to_port = 1'b0;
+    wire core_reset_to_port;
+    wire handshake_reset_to_core;
+    wire in_reset_to_port;
 
-    always @(core_request) request_to_core <= #(request_delay) core_request;
-    always @(core_write) write_to_core <= #(write_delay) core_write;
-    always @(core_acknowledge) acknowledge_to_port <= #(acknowledge_delay) core_acknowledge;
-    always @(core_reset_n) core_reset_to_port <= #(core_reset_delay) core_reset_n;
-    always @(handshake_reset_n) handshake_reset_to_core <= #(handshake_reset_delay) handshake_reset_n;
-    always @(handshake_in_reset) in_reset_to_port <= #(in_reset_delay) handshake_in_reset;
+    // Control wire delays for the double reset cases. The race map sends the handshake
+    // reset to the core at the bound and everything else at 0 ps.
+    localparam int CONTROL_ZERO = 0;
+    localparam int CONTROL_BOUND = 1;
+    localparam int CONTROL_RACE = 2;
+    localparam int CONTROL_DRAWN = 3;
+    localparam int CONTROL_MAPS = 4;
+
+    function automatic string control_name(int map);
+        case (map)
+            CONTROL_ZERO: return "all 0 ps";
+            CONTROL_BOUND: return "all 1250 ps";
+            CONTROL_RACE: return "handshake reset 1250 ps, others 0 ps";
+            default: return $sformatf("request %0d, acknowledge %0d, handshake reset %0d, in reset %0d ps",
+                                      request_delay, acknowledge_delay, handshake_reset_delay, in_reset_delay);
+        endcase
+    endfunction
+
+    function automatic void set_control_delays(int map);
+        if (map == CONTROL_DRAWN) begin
+            request_delay = draw_wire();
+            acknowledge_delay = draw_wire();
+            core_reset_delay = draw_wire();
+            handshake_reset_delay = draw_wire();
+            in_reset_delay = draw_wire();
+        end else begin
+            request_delay = (map == CONTROL_BOUND) ? WIRE_MAX : 0;
+            acknowledge_delay = (map == CONTROL_BOUND) ? WIRE_MAX : 0;
+            core_reset_delay = (map == CONTROL_BOUND) ? WIRE_MAX : 0;
+            handshake_reset_delay = (map == CONTROL_ZERO) ? 0 : WIRE_MAX;
+            in_reset_delay = (map == CONTROL_BOUND) ? WIRE_MAX : 0;
+        end
+    endfunction
+
+    // Under stress a control wire takes a new delay only once its last change has
+    // landed, so that no change overtakes the one before
+    bit redraw_controls = 1'b0;
+    longint request_landed = 0;
+    longint acknowledge_landed = 0;
+    longint core_reset_landed = 0;
+    longint handshake_reset_landed = 0;
+    longint in_reset_landed = 0;
+
+    function automatic int control_delay(inout int delay, inout longint landed);
+        if (redraw_controls && longint'($time) >= landed) begin
+            delay = draw_wire();
+        end
+        if (longint'($time) + longint'(delay) > landed) begin
+            landed = longint'($time) + longint'(delay);
+        end
+        return delay;
+    endfunction
+
+    // A 0 ps wire passes its input straight through. The delayed copy still follows
+    // 1 ps later, because the build runs no #0, and it has always landed when the delay
+    // changes, so the select never switches to a stale value. Each change is carried by
+    // a process of its own, because Verilator takes an intra-assignment delay as it stood
+    // before the statements ahead of it in the same block.
+    function automatic int late(int delay);
+        return (delay > 0) ? delay : 1;
+    endfunction
+
+    reg request_late = 1'b0;
+    reg write_late = 1'b0;
+    reg acknowledge_late = 1'b0;
+    reg core_reset_late = 1'b0;
+    reg handshake_reset_late = 1'b0;
+    reg in_reset_late = 1'b0;
+    int request_wire = 1;
+    int acknowledge_wire = 1;
+    int core_reset_wire = 1;
+    int handshake_reset_wire = 1;
+    int in_reset_wire = 1;
+
+    always @(core_request) begin
+        automatic bit value;
+        automatic int delay;
+        value = core_request;
+        request_wire = control_delay(request_delay, request_landed);
+        delay = late(request_wire);
+        fork
+            #(delay) request_late <= value;
+        join_none
+    end
+
+    always @(core_write) write_late <= #(late(write_delay)) core_write;
+
+    always @(core_acknowledge) begin
+        automatic bit value;
+        automatic int delay;
+        value = core_acknowledge;
+        acknowledge_wire = control_delay(acknowledge_delay, acknowledge_landed);
+        delay = late(acknowledge_wire);
+        fork
+            #(delay) acknowledge_late <= value;
+        join_none
+    end
+
+    always @(core_reset_n) begin
+        automatic bit value;
+        automatic int delay;
+        value = core_reset_n;
+        core_reset_wire = control_delay(core_reset_delay, core_reset_landed);
+        delay = late(core_reset_wire);
+        fork
+            #(delay) core_reset_late <= value;
+        join_none
+    end
+
+    always @(handshake_reset_n) begin
+        automatic bit value;
+        automatic int delay;
+        value = handshake_reset_n;
+        handshake_reset_wire = control_delay(handshake_reset_delay, handshake_reset_landed);
+        delay = late(handshake_reset_wire);
+        fork
+            #(delay) handshake_reset_late <= value;
+        join_none
+    end
+
+    always @(handshake_in_reset) begin
+        automatic bit value;
+        automatic int delay;
+        value = handshake_in_reset;
+        in_reset_wire = control_delay(in_reset_delay, in_reset_landed);
+        delay = late(in_reset_wire);
+        fork
+            #(delay) in_reset_late <= value;
+        join_none
+    end
+
+    assign request_to_core = (request_wire == 0) ? core_request : request_late;
+    assign write_to_core = (write_delay == 0) ? core_write : write_late;
+    assign acknowledge_to_port = (acknowledge_wire == 0) ? core_acknowledge : acknowledge_late;
+    assign core_reset_to_port = (core_reset_wire == 0) ? core_reset_n : core_reset_late;
+    assign handshake_reset_to_core = (handshake_reset_wire == 0) ? handshake_reset_n : handshake_reset_late;
+    assign in_reset_to_port = (in_reset_wire == 0) ? handshake_in_reset : in_reset_late;
 
     for (genvar i = 0; i < 16; i++) begin : address_wire
         reg delayed = 1'b0;
-        always @(core_address[i]) delayed <= #(address_delay[i]) core_address[i];
-        assign address_to_core[i] = delayed;
+        always @(core_address[i]) delayed <= #(late(address_delay[i])) core_address[i];
+        assign address_to_core[i] = (address_delay[i] == 0) ? core_address[i] : delayed;
     end
 
     for (genvar i = 0; i < 32; i++) begin : data_wire
         reg to_core = 1'b0;
         reg to_port = 1'b0;
-        always @(core_write_data[i]) to_core <= #(write_data_delay[i]) core_write_data[i];
-        always @(core_read_data[i]) to_port <= #(read_data_delay[i]) core_read_data[i];
-        assign data_to_core[i] = to_core;
-        assign read_data_to_port[i] = to_port;
+        always @(core_write_data[i]) to_core <= #(late(write_data_delay[i])) core_write_data[i];
+        always @(core_read_data[i]) to_port <= #(late(read_data_delay[i])) core_read_data[i];
+        assign data_to_core[i] = (write_data_delay[i] == 0) ? core_write_data[i] : to_core;
+        assign read_data_to_port[i] = (read_data_delay[i] == 0) ? core_read_data[i] : to_port;
     end
 
     agg_reset reset_register (
@@ -686,22 +846,44 @@ module agg_reg_tb;
         return span / cfg_period_min;
     endfunction
 
+    function automatic int serve_edges(bit flush);
+        return edges_within(2 * WIRE_MAX + (flush ? 6 : 3) * clk_period_max);
+    endfunction
+
+    function automatic int echo_edges();
+        return edges_within(2 * WIRE_MAX + 3 * clk_period_max);
+    endfunction
+
+    function automatic int taken_limit(int take_edge, bit flush);
+        return take_edge + 5 + serve_edges(flush);
+    endfunction
+
+    function automatic int cfg_reset_limit(int low_edge, bit flush);
+        return low_edge + 12 + 2 * echo_edges() + serve_edges(flush);
+    endfunction
+
+    // Edges that a core access raised just after this edge may wait for reg_ack
+    function automatic int access_limit(bit flush);
+        int limit;
+        limit = taken_limit(cfg_edge_number + 1, flush);
+        if (cfg_reset_limit(cfg_low_edge, flush) > limit) begin
+            limit = cfg_reset_limit(cfg_low_edge, flush);
+        end
+        return limit - cfg_edge_number;
+    endfunction
+
     function automatic int answer_limit();
-        int serve_span;
-        int echo_span;
         int limit;
         if (outstanding_local) begin
             return outstanding_edge + 1;
         end
-        serve_span = 2 * WIRE_MAX + (outstanding_flush ? 6 : 3) * clk_period_max;
-        echo_span = 2 * WIRE_MAX + 3 * clk_period_max;
-        limit = outstanding_edge + 5 + edges_within(serve_span);
-        if (cfg_low_edge + 12 + 2 * edges_within(echo_span) + edges_within(serve_span) > limit) begin
-            limit = cfg_low_edge + 12 + 2 * edges_within(echo_span) + edges_within(serve_span);
+        limit = taken_limit(outstanding_edge, outstanding_flush);
+        if (cfg_reset_limit(cfg_low_edge, outstanding_flush) > limit) begin
+            limit = cfg_reset_limit(cfg_low_edge, outstanding_flush);
         end
-        serve_span = WIRE_MAX + (outstanding_flush ? 4 : 1) * clk_period_max;
-        if (outstanding_touched && core_reset_rise_edge + 5 + edges_within(serve_span) > limit) begin
-            limit = core_reset_rise_edge + 5 + edges_within(serve_span);
+        if (outstanding_touched
+            && core_reset_rise_edge + 5 + edges_within(WIRE_MAX + (outstanding_flush ? 4 : 1) * clk_period_max) > limit) begin
+            limit = core_reset_rise_edge + 5 + edges_within(WIRE_MAX + (outstanding_flush ? 4 : 1) * clk_period_max);
         end
         return limit;
     endfunction
@@ -877,12 +1059,18 @@ module agg_reg_tb;
         end
 
         // Port reset handshake model
+        if (!cfg_rst_n && cfg_previous_reset_n) begin
+            released_before_reset = model_handshake_reset_n;
+        end
         if (!cfg_rst_n) begin
             model_handshake_reset_n = 1'b0;
             model_core_ready = 1'b0;
         end else if (!model_handshake_reset_n) begin
             if (in_reset_seen) begin
                 model_handshake_reset_n = 1'b1;
+                if (cfg_edge_number == cfg_release_edge && released_before_reset) begin
+                    early_release = 1'b1;
+                end
             end
         end else if (!in_reset_seen && !model_core_ready) begin
             model_core_ready = 1'b1;
@@ -917,6 +1105,80 @@ module agg_reg_tb;
         cfg_previous_wr = reg_wr;
         cfg_previous_status = status_seen;
         cfg_previous_edge_time = cfg_edge_time;
+    end
+
+    // Reset handshake timeline, printed for a failing double reset case. It reads names
+    // inside the port and the core for the print only, never for a check.
+    bit timeline_on = 1'b0;
+    string timeline [$];
+    int core_serves = 0;
+
+    function automatic void note(string what);
+        if (timeline_on) begin
+            timeline.push_back($sformatf("  %0t ps, cfg edge %0d: %s", $time, cfg_edge_number, what));
+        end
+    endfunction
+
+    always @(posedge core_acknowledge) core_serves++;
+
+    always @(cfg_rst_n) note($sformatf("cfg_rst_n %b", cfg_rst_n));
+    always @(handshake_reset_n) note($sformatf("port handshake_reset_n %b", handshake_reset_n));
+    always @(core.handshake_reset_synced_n) note($sformatf("core handshake reset %s", core.handshake_reset_synced_n ? "released" : "asserted"));
+    always @(handshake_in_reset) note($sformatf("core handshake_in_reset %b", handshake_in_reset));
+    always @(port.in_reset_synced) note($sformatf("port sees handshake_in_reset %b", port.in_reset_synced));
+    always @(port.core_ready) note($sformatf("port core_ready %b", port.core_ready));
+    always @(reg_req) note($sformatf("reg_req %b", reg_req));
+    always @(core_request) note($sformatf("core_request %b", core_request));
+    always @(request_to_core) note($sformatf("core_request lands at the core, %b", request_to_core));
+    always @(handshake_reset_to_core) note($sformatf("handshake_reset_n lands at the core, %b", handshake_reset_to_core));
+    always @(in_reset_to_port) note($sformatf("handshake_in_reset lands at the port, %b", in_reset_to_port));
+    always @(core.request_synced) note($sformatf("core request synchronized %b, core state %0d", core.request_synced, core.state));
+    always @(core_acknowledge) note($sformatf("core_acknowledge %b", core_acknowledge));
+    always @(reg_ack) note($sformatf("reg_ack %b", reg_ack));
+
+    // A cfg reset that comes after the port has released the handshake reset of the one
+    // before can end while the echo of that one is still up. The port then releases the
+    // handshake reset at once. We measure from the end of the handshake reset at the core
+    // side's input to the next request landing there, negative if it lands first.
+    bit released_before_reset = 1'b0;
+    bit early_release = 1'b0;
+    bit margin_pending = 1'b0;
+    longint margin_arrival = 0;
+    longint handshake_rise_time = 0;
+    int early_releases = 0;
+    longint margin_min = 0;
+    longint margin_max = 0;
+    longint margin_last = 0;
+
+    function automatic void record_margin(longint margin);
+        if (early_releases == 0 || margin < margin_min) begin
+            margin_min = margin;
+        end
+        if (early_releases == 0 || margin > margin_max) begin
+            margin_max = margin;
+        end
+        margin_last = margin;
+        early_releases++;
+    endfunction
+
+    always @(posedge handshake_reset_to_core) begin
+        handshake_rise_time = longint'($time);
+        if (margin_pending) begin
+            record_margin(margin_arrival - handshake_rise_time);
+            margin_pending = 1'b0;
+        end
+    end
+
+    always @(posedge request_to_core) begin
+        if (early_release) begin
+            early_release = 1'b0;
+            if (handshake_reset_to_core) begin
+                record_margin(longint'($time) - handshake_rise_time);
+            end else begin
+                margin_pending = 1'b1;
+                margin_arrival = longint'($time);
+            end
+        end
     end
 
     // Clock gate output may only change on a clk edge
@@ -1278,6 +1540,158 @@ module agg_reg_tb;
                   $sformatf("STATUS %0d ps after the core reset register %s gave %h, expected %h",
                             age, assert_reset ? "fell" : "rose", read_data, expected));
         end
+    endtask
+
+    // Two cfg resets, the first sampled low at first_width edges and the second at
+    // second_width edges, with spacing edges sampling cfg_rst_n high between them. A
+    // spacing of 0 leaves a high level of gap ps that no edge samples, and a second_width
+    // of 0 a low level of gap ps that no edge samples. A core read and write follow from
+    // the first edge that samples cfg_rst_n high, and a write can be in flight when the
+    // first reset comes.
+    int phase_steps = plusarg_value("phase_steps", 2);
+
+    int double_cases = 0;
+    int double_failed = 0;
+    int double_printed = 0;
+    int double_fail_count [string];
+
+    task automatic double_reset_case(input int first_width, input int spacing, input int second_width,
+                                     input int gap, input int map, input int phase_step, input bit cut);
+        reg [31:0] expected [0:15];
+        reg [31:0] read_data;
+        reg [31:0] write_value;
+        reg [31:0] cut_value;
+        int read_job;
+        int write_job;
+        int cut_job;
+        int latency;
+        int limit;
+        int serves;
+        int flushes;
+        int failures;
+        bit completed;
+        bit cut_served;
+        string name;
+
+        read_job = 1 + double_cases % 15;
+        write_job = 1 + (double_cases + 5) % 15;
+        cut_job = 1 + (double_cases + 10) % 15;
+        write_value = (double_cases % 4 == 3) ? 32'h0 : ({$urandom} | 32'h1);
+        for (int j = 0; j < 16; j++) begin
+            expected[j] = job_mask[32*j +: 32];
+        end
+        cut_value = ~expected[cut_job] | 32'h1;
+        set_control_delays(map);
+        set_held_delays((map == CONTROL_ZERO) ? MAP_ZERO : MAP_FULL);
+        set_read_delays((map == CONTROL_ZERO) ? MAP_ZERO : MAP_FULL);
+        name = $sformatf("clk %0d ps, first reset %0d edges, %s, second %s, wires %s, phase %0d%s",
+                         clk_period, first_width,
+                         (spacing > 0) ? $sformatf("%0d edges high", spacing) : $sformatf("%0d ps high unsampled", gap),
+                         (second_width > 0) ? $sformatf("%0d edges", second_width) : $sformatf("%0d ps low unsampled", gap),
+                         control_name(map), phase_step, cut ? string'(", write in flight") : string'(""));
+        timeline.delete();
+        timeline_on = 1'b1;
+        failures = failed;
+        serves = core_serves;
+        flushes = flush_count;
+
+        cfg_edge();
+        align_cfg((phase_step * clk_period) / phase_steps, 1);
+        cfg_edge();
+        fork
+            if (cut) begin
+                access(1'b1, ADDR_MASK + 16'(4 * cut_job), cut_value, read_data, latency, completed);
+            end
+            begin
+                if (cut) begin
+                    wait (core_request);
+                    cfg_edge();
+                end
+
+                // First reset
+                cfg_rst_n <= 1'b0;
+                repeat (first_width) cfg_edge();
+
+                // Gap, unsampled or sampled
+                if (spacing == 0) begin
+                    #((cfg_period - gap) / 2);
+                    cfg_rst_n <= 1'b1;
+                    #(gap);
+                    cfg_rst_n <= 1'b0;
+                end else begin
+                    cfg_rst_n <= 1'b1;
+                    repeat (spacing) cfg_edge();
+                end
+
+                // Second reset, unsampled or sampled
+                if (second_width == 0) begin
+                    #((cfg_period - gap) / 2);
+                    cfg_rst_n <= 1'b0;
+                    #(gap);
+                    cfg_rst_n <= 1'b1;
+                end else begin
+                    cfg_rst_n <= 1'b0;
+                    repeat (second_width) cfg_edge();
+                    cfg_rst_n <= 1'b1;
+                end
+            end
+        join
+
+        // Read and write from the first edge sampling cfg_rst_n high
+        limit = access_limit(1'b0);
+        access(1'b0, ADDR_MASK + 16'(4 * read_job), 32'h0, read_data, latency, completed);
+        check(completed && read_data == expected[read_job] && latency <= limit,
+              $sformatf("%s: read of JOB_MASK[%0d] gave %s after %0d edges (bound %0d), expected %h", name, read_job,
+                        completed ? $sformatf("%h", read_data) : "no answer", latency, limit, expected[read_job]));
+        if (port_hung) begin
+            recover();
+        end
+        limit = access_limit(write_value == 32'h0);
+        access(1'b1, ADDR_MASK + 16'(4 * write_job), write_value, read_data, latency, completed);
+        check(completed && read_data == 32'h0 && latency <= limit,
+              $sformatf("%s: write of %h to JOB_MASK[%0d] %s after %0d edges (bound %0d)", name, write_value, write_job,
+                        completed ? "answered" : "not answered", latency, limit));
+        if (port_hung) begin
+            recover();
+        end
+
+        // Every mask but the written one and the one cut is as before
+        cfg_cycles(2);
+        cut_served = cut && (job_mask[32*cut_job +: 32] == cut_value);
+        if (cut_served) begin
+            expected[cut_job] = cut_value;
+        end
+        expected[write_job] = write_value;
+        for (int j = 0; j < 16; j++) begin
+            check(job_mask[32*j +: 32] == expected[j],
+                  $sformatf("%s: JOB_MASK[%0d] is %h, expected %h", name, j, job_mask[32*j +: 32], expected[j]));
+        end
+        check(core_serves - serves == 2 + (cut_served ? 1 : 0),
+              $sformatf("%s: core served %0d accesses, expected %0d", name, core_serves - serves, 2 + (cut_served ? 1 : 0)));
+        check(flush_count - flushes == ((write_value == 32'h0) ? 1 : 0),
+              $sformatf("%s: %0d flushes", name, flush_count - flushes));
+        read_register(ADDR_MASK + 16'(4 * write_job), write_value);
+        if (port_hung) begin
+            recover();
+        end
+
+        timeline_on = 1'b0;
+        double_cases++;
+        if (failed != failures) begin
+            double_failed++;
+            double_fail_count[$sformatf("first reset %0d edges, spacing %0d, second %0d, wires %s", first_width, spacing,
+                                        second_width, control_name(map))]++;
+            if (double_printed < 3) begin
+                double_printed++;
+                $display("timeline of the failing case (%s):", name);
+                foreach (timeline[i]) begin
+                    $display("%s", timeline[i]);
+                end
+            end
+        end
+
+        // Settle the reset handshake before the next case
+        cfg_cycles(2 * (3 + echo_edges()) + 4);
     endtask
 
     // Stress: random accesses beside random cfg_rst_n and rst_n pulses
@@ -1772,6 +2186,44 @@ module agg_reg_tb;
         end else begin
             $display("directed, unsampled cfg reset, cfg reset at core reset release, cut access acknowledge and status age run at the plan's periods only");
         end
+
+        // Two cfg resets close together, then a core read and write at once
+        begin_section("double cfg reset");
+        begin
+            int spacing_max;
+            spacing_max = 2 * (3 + echo_edges()) + 2;
+            if (spacing_max < 8) begin
+                spacing_max = 8;
+            end
+            for (int first_width = 1; first_width <= 3; first_width += 2) begin
+                for (int second_width = 1; second_width <= 2; second_width++) begin
+                    for (int spacing = 1; spacing <= spacing_max; spacing++) begin
+                        for (int variant = 0; variant < CONTROL_MAPS * phase_steps; variant++) begin
+                            double_reset_case(first_width, spacing, second_width, 0, variant % CONTROL_MAPS,
+                                              variant / CONTROL_MAPS, (spacing + variant) % 2 == 1);
+                        end
+                    end
+                end
+                foreach (UNSAMPLED_WIDTHS[i]) begin
+                    for (int map = 0; map < CONTROL_MAPS; map++) begin
+                        double_reset_case(first_width, 0, 1, UNSAMPLED_WIDTHS[i], map, i % phase_steps, map % 2 == 1);
+                        for (int spacing = 1; spacing <= 4; spacing *= 2) begin
+                            double_reset_case(first_width, spacing, 0, UNSAMPLED_WIDTHS[i], map, i % phase_steps, map % 2 == 0);
+                        end
+                    end
+                end
+            end
+            $display("double cfg reset: %0d cases at clk %0d ps, spacings 1 to %0d edges, %0d failed",
+                     double_cases, clk_period, spacing_max, double_failed);
+            $display("figure handshake released on the echo of an earlier cfg reset: request landed %0d to %0d ps after the core side's handshake reset ended, over %0d releases",
+                     margin_min, margin_max, early_releases);
+            foreach (double_fail_count[key]) begin
+                $display("double cfg reset failed: %s, %0d cases", key, double_fail_count[key]);
+            end
+        end
+        set_control_delays(CONTROL_DRAWN);
+        set_held_delays(MAP_RISING);
+        set_read_delays(MAP_RISING);
 
         // Random resets of both kinds under random accesses
         begin_section("stress");
