@@ -25,6 +25,8 @@ module agg_reg_tb;
     // Addresses that hold no register
     localparam logic [15:0] LOCAL_SPARE [8] = '{16'h0001, 16'h0002, 16'h0003, 16'h0005,
                                                  16'h0008, 16'h0080, 16'h00FC, 16'h00FF};
+    int zero_write_samples = plusarg_value("zero_write_samples", 48);
+
     // High or low levels of cfg_rst_n that fall between two edges, in ps
     localparam int UNSAMPLED_WIDTHS [4] = '{1, 500, 2000, 3900};
 
@@ -1694,6 +1696,69 @@ module agg_reg_tb;
         cfg_cycles(2 * (3 + echo_edges()) + 4);
     endtask
 
+    // Zero mask write and a read waiting through a core reset, released at a phase
+    // against cfg_clk that moves with step
+    task automatic core_reset_latency(input int step, input int job);
+        reg [31:0] value;
+        int latency;
+        bit completed;
+        write_register(ADDR_MASK + 16'(4 * job), 32'h0000_0001 << step % 32);
+        for (int kind = 0; kind < 2; kind++) begin
+            clk_edge();
+            rst_n <= 1'b0;
+            fork
+                access(kind == 0, ADDR_MASK + 16'(4 * job), 32'h0, value, latency, completed);
+                begin
+                    wait (request_seen);
+                    repeat (2 + step % 4) clk_edge();
+                    #(1 + (step * 613) % cfg_period);
+                    clk_edge();
+                    rst_n <= 1'b1;
+                end
+            join
+            check(completed && value == 32'h0 && serve_edge == rst_release_edge + 1,
+                  $sformatf("%s of JOB_MASK[%0d] waiting through a core reset, step %0d: %s, served at edge %0d, released at %0d",
+                            (kind == 0) ? string'("zero write") : string'("read"), job, step,
+                            completed ? $sformatf("read data %h", value) : "no answer", serve_edge, rst_release_edge));
+            if (kind == 0) begin
+                check(serve_is_flush && flush_seen_edge == serve_edge + 3,
+                      $sformatf("flush of job %0d at edge %0d, served at %0d", job, flush_seen_edge, serve_edge));
+            end
+            if (port_hung) begin
+                recover();
+            end
+        end
+    endtask
+
+    // Zero mask write, then a read, each at the first edge after a cfg reset of width
+    // edges, with the reset placed offset ps before a clk edge
+    task automatic cfg_reset_latency(input int width, input int offset, input int job);
+        reg [31:0] value;
+        int latency;
+        bit completed;
+        write_register(ADDR_MASK + 16'(4 * job), 32'h8000_0000 >> (offset % 32));
+        for (int kind = 0; kind < 2; kind++) begin
+            cfg_edge();
+            align_cfg(offset, 1);
+            cfg_edge();
+            cfg_rst_n <= 1'b0;
+            repeat (width) cfg_edge();
+            cfg_rst_n <= 1'b1;
+            access(kind == 0, ADDR_MASK + 16'(4 * job), 32'h0, value, latency, completed);
+            check(completed && value == 32'h0,
+                  $sformatf("%s of JOB_MASK[%0d] at once after a cfg reset of %0d edges, %0d ps before a clk edge: %s",
+                            (kind == 0) ? string'("zero write") : string'("read"), job, width, offset,
+                            completed ? $sformatf("read data %h", value) : "no answer"));
+            if (kind == 0) begin
+                check(serve_is_flush && flush_seen_edge == serve_edge + 3,
+                      $sformatf("flush of job %0d at edge %0d, served at %0d", job, flush_seen_edge, serve_edge));
+            end
+            if (port_hung) begin
+                recover();
+            end
+        end
+    endtask
+
     // Stress: random accesses beside random cfg_rst_n and rst_n pulses
     int stress_accesses = 0;
     int stress_cut = 0;
@@ -2224,6 +2289,27 @@ module agg_reg_tb;
         set_control_delays(CONTROL_DRAWN);
         set_held_delays(MAP_RISING);
         set_read_delays(MAP_RISING);
+
+        // Zero mask write latency, at least 48 samples of each figure
+        begin_section("zero write latency");
+        begin
+            int counts [FIGURES];
+            for (int i = 0; i < FIGURES; i++) begin
+                counts[i] = figure_count[i];
+            end
+            for (int step = 0; step < zero_write_samples; step++) begin
+                core_reset_latency(step, 1 + step % 15);
+                cfg_reset_latency(1 + step % 3, (step * clk_period) / zero_write_samples, 1 + (step + 7) % 15);
+                cfg_edge();
+                align_cfg((step * clk_period) / zero_write_samples, 1);
+                cfg_edge();
+                flush_job_mask(1 + (step + 3) % 15);
+            end
+            for (int i = FIGURE_CORE; i < FIGURES; i++) begin
+                check(figure_count[i] - counts[i] >= zero_write_samples,
+                      $sformatf("%0d samples of reg_ack edges, %s", figure_count[i] - counts[i], figure_name(i)));
+            end
+        end
 
         // Random resets of both kinds under random accesses
         begin_section("stress");
