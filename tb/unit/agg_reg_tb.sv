@@ -312,9 +312,16 @@ module agg_reg_tb;
     longint handshake_reset_landed = 0;
     longint in_reset_landed = 0;
 
+    int wire_changes = 0;
+    int zero_wire_changes = 0;
+
     function automatic int control_delay(inout int delay, inout longint landed);
         if (redraw_controls && longint'($time) >= landed) begin
             delay = draw_wire();
+        end
+        if (redraw_controls) begin
+            wire_changes++;
+            zero_wire_changes += (delay == 0) ? 1 : 0;
         end
         if (longint'($time) + longint'(delay) > landed) begin
             landed = longint'($time) + longint'(delay);
@@ -711,7 +718,7 @@ module agg_reg_tb;
 
         // Stress redraws the read data delays once every bit has landed
         if (stress_on && core_read_data == previous_read_data) begin
-            set_read_delays(MAP_RANDOM);
+            set_read_delays(MAP_FULL);
         end
 
         previous_ack = core_acknowledge;
@@ -1086,7 +1093,7 @@ module agg_reg_tb;
 
         // Stress redraws the held bus delays once every bit has landed
         if (stress_on && {core_write, core_address, core_write_data} == cfg_previous_held) begin
-            set_held_delays(MAP_RANDOM);
+            set_held_delays(MAP_FULL);
         end
 
         acknowledge_first <= acknowledge_to_port;
@@ -1831,10 +1838,10 @@ module agg_reg_tb;
                 cfg_rst_n <= 1'b1;
             end else if (choice == 1) begin
                 stress_unsampled++;
-                start = $urandom_range(1, 3000);
+                start = $urandom_range(1, (3 * cfg_period_min) / 4);
                 #(start);
                 cfg_rst_n <= 1'b0;
-                #($urandom_range(1, 3997 - start));
+                #($urandom_range(1, cfg_period_min - 3 - start));
                 cfg_rst_n <= 1'b1;
             end
         end
@@ -1843,7 +1850,7 @@ module agg_reg_tb;
     task automatic stress_core_resets(input int end_edge);
         while (cfg_edge_number < end_edge) begin
             clk_edge();
-            if ($urandom_range(0, 399) == 0) begin
+            if ($urandom_range(0, (400 * PLAN_CLK_PERIOD) / clk_period) == 0) begin
                 stress_core_pulses++;
                 #($urandom_range(1, 549));
                 rst_n <= 1'b0;
@@ -2311,8 +2318,15 @@ module agg_reg_tb;
             end
         end
 
-        // Random resets of both kinds under random accesses
+        // Random resets of both kinds under random accesses, with the clocks slipping and
+        // every crossing wire drawn from 0 ps to the bound
         begin_section("stress");
+        clk_jitter = clk_period / 50;
+        cfg_jitter = 40;
+        cfg_drift_limit = 40;
+        clk_period_max = clk_period + 2 * clk_jitter;
+        cfg_period_min = cfg_period - cfg_drift_limit - 2 * cfg_jitter;
+        redraw_controls = 1'b1;
         stress_end = cfg_edge_number + 4000;
         stress_on = 1'b1;
         fork
@@ -2323,9 +2337,17 @@ module agg_reg_tb;
         stress_on = 1'b0;
         $display("stress: %0d accesses, %0d cut, %0d sampled and %0d unsampled cfg_rst_n pulses, %0d rst_n pulses",
                  stress_accesses, stress_cut, stress_sampled, stress_unsampled, stress_core_pulses);
+        $display("stress slip: clk jitter %0d ps, cfg_clk jitter %0d ps, cfg_clk drift up to %0d ps a cycle, %0d of %0d control wire changes at 0 ps",
+                 clk_jitter, cfg_jitter, cfg_drift_limit, zero_wire_changes, wire_changes);
         cfg_rst_n <= 1'b1;
         rst_n <= 1'b1;
+        clk_jitter = 0;
+        cfg_jitter = 0;
+        cfg_drift_limit = 0;
+        redraw_controls = 1'b0;
         cfg_cycles(30);
+        clk_period_max = clk_period;
+        cfg_period_min = cfg_period;
         set_held_delays(MAP_RISING);
         set_read_delays(MAP_RISING);
         for (int j = 0; j < 16; j++) begin
