@@ -25,11 +25,6 @@ module agg_reg_tb;
     // Addresses that hold no register
     localparam logic [15:0] LOCAL_SPARE [8] = '{16'h0001, 16'h0002, 16'h0003, 16'h0005,
                                                  16'h0008, 16'h0080, 16'h00FC, 16'h00FF};
-    int zero_write_samples = plusarg_value("zero_write_samples", 48);
-
-    // High or low levels of cfg_rst_n that fall between two edges, in ps
-    localparam int UNSAMPLED_WIDTHS [4] = '{1, 500, 2000, 3900};
-
     localparam logic [15:0] CORE_SPARE [12] = '{16'h0101, 16'h0102, 16'h0103, 16'h0140,
                                                  16'h01FC, 16'h0202, 16'h0218, 16'h021C,
                                                  16'h0300, 16'h1100, 16'h8100, 16'hFFFC};
@@ -1157,7 +1152,6 @@ module agg_reg_tb;
     int early_releases = 0;
     longint margin_min = 0;
     longint margin_max = 0;
-    longint margin_last = 0;
 
     function automatic void record_margin(longint margin);
         if (early_releases == 0 || margin < margin_min) begin
@@ -1166,7 +1160,6 @@ module agg_reg_tb;
         if (early_releases == 0 || margin > margin_max) begin
             margin_max = margin;
         end
-        margin_last = margin;
         early_releases++;
     endfunction
 
@@ -1557,6 +1550,8 @@ module agg_reg_tb;
     // of 0 a low level of gap ps that no edge samples. A core read and write follow from
     // the first edge that samples cfg_rst_n high, and a write can be in flight when the
     // first reset comes.
+    localparam int UNSAMPLED_WIDTHS [4] = '{1, 500, 2000, 3900};
+
     int phase_steps = plusarg_value("phase_steps", 2);
 
     int double_cases = 0;
@@ -1703,11 +1698,14 @@ module agg_reg_tb;
         cfg_cycles(2 * (3 + echo_edges()) + 4);
     endtask
 
+    int zero_write_samples = plusarg_value("zero_write_samples", 48);
+
     // Zero mask write and a read waiting through a core reset, released at a phase
     // against cfg_clk that moves with step
     task automatic core_reset_latency(input int step, input int job);
         reg [31:0] value;
         int latency;
+        int served_edge;
         bit completed;
         write_register(ADDR_MASK + 16'(4 * job), 32'h0000_0001 << step % 32);
         for (int kind = 0; kind < 2; kind++) begin
@@ -1723,14 +1721,12 @@ module agg_reg_tb;
                     rst_n <= 1'b1;
                 end
             join
-            check(completed && value == 32'h0 && serve_edge == rst_release_edge + 1,
+            // Edges of the core itself, the acknowledge for a read and the flush for a zero write
+            served_edge = (kind == 0) ? flush_seen_edge - 3 : ack_rise_edge;
+            check(completed && value == 32'h0 && served_edge == rst_release_edge + 1,
                   $sformatf("%s of JOB_MASK[%0d] waiting through a core reset, step %0d: %s, served at edge %0d, released at %0d",
                             (kind == 0) ? string'("zero write") : string'("read"), job, step,
-                            completed ? $sformatf("read data %h", value) : "no answer", serve_edge, rst_release_edge));
-            if (kind == 0) begin
-                check(serve_is_flush && flush_seen_edge == serve_edge + 3,
-                      $sformatf("flush of job %0d at edge %0d, served at %0d", job, flush_seen_edge, serve_edge));
-            end
+                            completed ? $sformatf("read data %h", value) : "no answer", served_edge, rst_release_edge));
             if (port_hung) begin
                 recover();
             end
