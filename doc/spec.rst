@@ -309,6 +309,20 @@ access only once the reset has crossed to the core side and its release has
 come back, at most 11 edges after the last edge that samples ``cfg_rst_n``
 low, so the bound there is 18 edges.
 
+The reset handshake needs ``clk`` to be faster than a quarter of
+``cfg_clk``. Two configuration resets less than about four ``cfg_clk``
+cycles apart can let the port take the core side's echo of the first reset
+for the release of the second. The port's next request then reaches the
+core side at least three ``cfg_clk`` periods after that echo falls, which is
+10.75 ns after the core side leaves its second reset at the block's own
+periods. With a ``clk`` period of four ``cfg_clk`` periods plus both
+crossing wires or more (16 to 18.5 ns against a 4 ns ``cfg_clk``), the
+request can arrive on the edge at which the core side leaves that reset.
+The core side then starts with the request already high, never answers it,
+and the access hangs until the next configuration reset. The register
+testbench passes at ``clk`` periods of 1 to 16 ns and shows the hang at
+20 ns (``make -f tests/regs.mk regs-slow-core``, outside ``make test``).
+
 Both resets are synchronous inputs, timed like the interface beside them
 (DR-4). ``rst_n`` is registered once into the core reset register, which
 clears every control register of the core. ``blk_valid`` is also gated by
@@ -601,7 +615,7 @@ No other commit has changed ``rtl/`` since fbf6131.
 Integration
 -----------
 
-The models also rest on three rules outside the block, which the switch and
+The block also rests on rules outside it, which the switch and
 its software must keep:
 
 * A key starts its next round only when every peer holds the result and no
@@ -618,6 +632,9 @@ its software must keep:
   that was removed. Its bitmap says which peers are in the sum.
 * The egress header queue must be reset with ``rst_n``, because blocks in
   flight at a core reset return no beat.
+* ``clk`` must run faster than a quarter of ``cfg_clk`` whenever
+  ``cfg_rst_n`` can be pulsed, or two close configuration resets can hang
+  a core register access (Clocks and resets).
 
 The Liberty models at SS, TT and FF carry the block's own arcs, with the
 clock tree inside them and without OCV derates, because the switch's STA
