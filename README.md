@@ -188,6 +188,23 @@ Closed:
   flushes) and passes on the new at five phases. Constraints and the
   sign-off configuration follow (no bound from `cfg_rst_n` into `clk`, no
   reset crossing, two synchroniser entries), and R18 lays it out.
+- Register testbench at other clock ratios (deab415 to 96e82dd):
+  `make regs-test` also runs at `clk` periods of 1 to 16 ns against the 4
+  ns `cfg_clk`. Each run applies two configuration resets 1 edge up to two
+  handshake round trips apart, with unsampled gaps and pulses between,
+  follows each pair with a core read and write, and checks data, the answer
+  bound derived from the periods, every job mask and one core serve per
+  access. The stress slips both clocks, and every crossing wire and bus bit
+  is drawn from 0 ps to 1250 ps. Each run takes at least 48 samples of each
+  zero-write latency: 5 to 6 edges from a core reset and 11 to 16 from a
+  configuration reset at the block's periods. Thirteen runs, 10,290 to
+  24,804 checks each, none failed. Broken copies of the RTL outside the
+  tree (the `core_ready` gate removed, a held address cleared at reset, a
+  three-stage acknowledge synchronizer, `core_ready` not waiting for the
+  echo, a late serve after a core reset) were each caught. A flush one
+  cycle longer is caught only at other ratios, an echo one or two stages
+  early only by the echo-timing monitor, and a core side that leaves its
+  handshake reset to idle instead of done by no check.
 - Interface documents: the end-host's completion rule, the
   reach of `STATUS.CORE_RESET` and its lag, the NaN of a first block, which
   blocks can still evict a slot of an ending job, the uncounted beat at a
@@ -309,16 +326,20 @@ Open:
   round to carry the flop's output to the moved gate, or estimates the
   rewired nets before the repair; neither was run. Why the models' minimum
   grows on a repeated wire was not read.
-- After two configuration resets less than about four `cfg_clk` cycles
-  apart, the port can take the core side's echo of the first for the
-  second and take a core access once that echo falls. The core side's
-  second reset then ends about 8 ns before a new request reaches it at the
-  block's clocks. This rests on the clock periods, and no proof or test
-  covers other ratios.
-- The register testbench's zero-write latency figures rest on 1 to 5
-  samples a run, its stress uses no clock slip, and its crossing delays are
-  50 ps or more. Release 1.3 was not made: no `signoff run --release` on
-  R18 and no tag, since the models miss their bar.
+- A core register access can hang after two configuration resets less
+  than about four `cfg_clk` cycles apart when `clk` runs at a quarter of
+  `cfg_clk` or slower. The port can take the core side's echo of the first
+  reset for the release of the second, and with so slow a `clk` its next
+  request can reach the core side on the edge at which the core side leaves
+  its second reset, which then never answers it. The register testbench
+  shows this at a 20 ns `clk` against the 4 ns `cfg_clk` (24 of 1,344
+  double-reset cases, `make regs-slow-core`, a listed miss
+  outside `make test`). At the block's own periods the request comes 10.75
+  ns after that release. `doc/spec.rst` asks the switch to keep `clk`
+  faster than a quarter of `cfg_clk` (Clocks and resets, Integration). The
+  RTL is unchanged, since a change needs a new layout; a port that waits
+  for the echo to rise for each reset before it takes a fall would remove
+  the case, and was not written.
 - The flat column timing models the switch's clock feed (a BUFx12 and
   wires, described in `doc/integration.rst`) and the timestamp link; it does
   not model a switch SDC with other uncertainty or derates, or crosstalk
