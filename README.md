@@ -337,9 +337,9 @@ Open:
   outside `make test`). At the block's own periods the request comes 10.75
   ns after that release. `doc/spec.rst` asks the switch to keep `clk`
   faster than a quarter of `cfg_clk` (Clocks and resets, Integration). The
-  RTL is unchanged, since a change needs a new layout; a port that waits
-  for the echo to rise for each reset before it takes a fall would remove
-  the case, and was not written.
+  RTL is unchanged, since a change needs a new layout. A reset that
+  toggles a bit which the core side returns with its echo would let the
+  port tell the echo of each reset apart; it was not written.
 - The flat column timing models the switch's clock feed (a BUFx12 and
   wires, described in `doc/integration.rst`) and the timestamp link; it does
   not model a switch SDC with other uncertainty or derates, or crosstalk
