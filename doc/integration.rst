@@ -13,19 +13,20 @@ places the copies needs beyond the port list in ``interface.rst``.
 Figures name the run they come from, each a record in ``runs/``. Apart
 from the flat column timing of releases 1.0, 1.1 and 1.2, whose runs T12,
 R13 and R16 are named in their section, and the pin and strap tables
-(below), every figure here is from R18, the block's current signed-off
-layout (``runs/r18_r19_crossing.rst``). R18 is one ``make signoff
-SIGNOFF_ARGS=--record`` of commit a4077f4, which mended the register
-crossing, in a clean clone with an empty build folder. It gave SIGNOFF PASS,
-and every own target script passed except the Liberty accuracy check,
-because the models miss their 10 ps limit on one arc (see What the views
-leave out), so R18 is not a release. The view figures (the timestamp link
-and the routed gap) come from the hand-off checks that ``make handoff RUN=R18``
-ran on R18's final database and views. The pin and strap tables were read
-from R13's LEF, apart from the west and east spans, which were read from
-R18's. The floorplan, power grid and abstract scripts have not changed since
-R13. R18's LEF matches both tables and passed the LEF-GDS and pin-order
-checks.
+(below), every figure here is from R18 or R20, the block's current
+signed-off layout (``runs/r18_r19_crossing.rst``, ``runs/r20_models.rst``).
+R18 is one ``make signoff SIGNOFF_ARGS=--record`` of commit a4077f4, which
+mended the register crossing, in a clean clone with an empty build folder.
+R20 is the same of commit a445ec2, whose only flow change gives the Liberty
+models early input-to-output arcs. R20 repeats R18's netlist, parasitics,
+GDS and sign-off figures, so a layout figure from R18 holds for R20. It gave
+SIGNOFF PASS, and every own target script passed. The view figures (the
+timestamp link and the routed gap) come from the hand-off checks that
+``make handoff RUN=R20`` ran on R20's final database and views. The pin and
+strap tables were read from R13's LEF, apart from the west and east spans,
+which were read from R18's. The floorplan, power grid and abstract scripts
+have not changed since R13. R18's LEF matches both tables and passed the
+LEF-GDS and pin-order checks.
 
 Hand-off views
 --------------
@@ -232,7 +233,7 @@ capacitance), and times all 48 bits on the Liberty models at each corner.
 Both copies get ``clk`` at the same instant and the clock is propagated,
 because each model's arcs already contain its own clock tree.
 
-.. list-table:: Worst bit of the timestamp link, Liberty models of run R18
+.. list-table:: Worst bit of the timestamp link, Liberty models of run R20
    :header-rows: 1
    :widths: 10 10 20 20 20 20
 
@@ -285,15 +286,14 @@ its own next edge (the setup arc is negative because its clock tree delays
 the capturing register), so the slack is 1250 - 30 - 544.3 + 52.9 = 728.6
 ps. The models carry no OCV derate. With 5% on each copy's clock tree, the
 launch and capture trees of two copies can differ by up to 10% of the
-insertion delay (23 ps at FF). The R18 models used here are within 3.8 ps
-of the block's own STA at FF on the clock, input and output arcs that the
-link uses (``scripts/liberty_accuracy.tcl``). Their one miss, from
-``scan_en`` to ``scan_out[15]``, is not on the link. Both together, about
-27 ps, are far below the 167.2 ps of hold slack at FF.
+insertion delay (23 ps at FF). The R20 models used here are within 3.8 ps
+of the block's own STA at FF on every port path
+(``scripts/liberty_accuracy.tcl``). Both together, about 27 ps, are far
+below the 167.2 ps of hold slack at FF.
 The link's resistance (about 0.2 kohm) is left out, which costs well under
 1 ps. With no gap at all the clock to ``ts_out`` was 2.5 ps shorter at FF,
 for 178.2 ps of hold slack on R13's models (``TIMESTAMP_GAP_UM=0``; not run
-on R16's or R18's).
+on R16's, R18's or R20's).
 
 Flat timing of a column
 -----------------------
@@ -844,17 +844,16 @@ What the views leave out
   the block's SDC that no Liberty arc can hold and that the switch must
   apply again on its pins.
 * Each output arc carries the late delay of the max analysis and, in
-  rise-only and fall-only groups, the early delay of the min analysis. On
-  the final database of R18 the models' worst port path differs from the
-  block's own STA by 11.2 ps at SS, 10.7 ps at TT and 10.2 ps at FF
-  (release 1.2, R16: 9.2, 8.3 and 8.0 ps; R13: 6.7, 5.0 and 5.6 ps)
-  (``scripts/liberty_accuracy.tcl``). All three are the minimum delay from
-  ``scan_en`` to ``scan_out[15]``, which is over the 10 ps limit, so R18's
-  models do not meet their accuracy requirement on that arc. Every other
-  port path is within 6.5 ps at SS, 5.4 ps at TT and 6.1 ps at FF, and
-  every path that does not start at ``scan_en`` within 6.5, 4.7 and 3.8 ps.
-  The arcs assume an ideal edge at the clock pin, which makes the outputs
-  about 4 ps early at SS behind the switch's BUFx4.
+  rise-only and fall-only groups, the early delay of the min analysis, and
+  so does each path from an input straight to an output (``scan_en`` to
+  each ``scan_out``). On the final database of R20 the models' worst port
+  path differs from the block's own STA by 6.5 ps at SS, 4.7 ps at TT and
+  3.8 ps at FF, within the 10 ps limit (``scripts/liberty_accuracy.tcl``).
+  R18's models, with the late delay alone on the input-to-output arcs,
+  were 11.2, 10.7 and 10.2 ps off on the minimum delay from ``scan_en`` to
+  ``scan_out[15]`` (release 1.2, R16: 9.2, 8.3 and 8.0 ps; R13: 6.7, 5.0
+  and 5.6 ps). The arcs assume an ideal edge at the clock pin, which makes
+  the outputs about 4 ps early at SS behind the switch's BUFx4.
 * The models carry no power. The block's power is 82.1 mW on the bench
   workload at TT (R18).
 * Every figure that involves the SRAM macros is an estimate, since their
@@ -866,7 +865,7 @@ What the views leave out
 * Hold inside the block is judged on the block alone by sign-off. A flat
   analysis of two copies in a column (above) read the paths inside a copy
   0.0 ps different from the block alone on the netlists of releases 1.0,
-  1.1 and 1.2 and on R18's. That
+  1.1 and 1.2 and on R18's and R20's. That
   analysis models the switch's clock feed and the timestamp link; it does
   not model a switch SDC with other uncertainty or derates, crosstalk from
   switch wires over the copy, or a switch tree whose feed to a copy differs

@@ -7,20 +7,17 @@ returns exactly one 608-bit beat per block after a fixed latency of 10
 cycles. It is hardened on ASAP7 as a flat macro with eight SRAM macros at
 800 MHz, and the switch places 32 copies in two columns.
 
-![Routed layout, run R18](runs/r18_final.png)
+![Routed layout, run R18 (R20 repeats it)](runs/r18_final.png)
 
-The design is **signed off** at run R18: one `make signoff
-SIGNOFF_ARGS=--record` from a clean clone of commit a4077f4 with an empty
+The design is **signed off** at run R20: one `make signoff
+SIGNOFF_ARGS=--record` from a clean clone of commit a445ec2 with an empty
 build folder (8 threads in every stage) gives SIGNOFF PASS on `prion_agg` in
-both modes, 28 checks passed, none failed and none pending
-(`runs/r18_r19_crossing.rst`). R18 lays out the mended register crossing
-(below). Every own target script passes on R18's final database
-except one: the Liberty models are within 11.2 / 10.7 / 10.2 ps of the
-block's STA at SS / TT / FF against a limit of 10, all on the minimum delay
-from `scan_en` to `scan_out[15]`, so **the models' accuracy requirement is
-not met** by R18 (open, below). The head of the tree builds R18: its RTL
-differs from a4077f4 only in a comment, with a synthesized netlist byte for
-byte R18's, and its flow is a4077f4's.
+both modes, 28 checks passed, none failed and none pending, and every own
+target script passes on the same database (`runs/r20_models.rst`). The
+Liberty models are within 6.5 / 4.7 / 3.8 ps of the block's STA at SS / TT
+/ FF (limit 10). R20 repeats the layout of R18 (`runs/r18_r19_crossing.rst`)
+file for file and differs in the views only. Since a445ec2 the head has
+changed documents and the register testbench, none of them a stage input.
 
 What changed from release 1.2: the core side of the register
 port's handshake was reset by `cfg_rst_n` straight from its pin through a
@@ -32,66 +29,69 @@ stays low until the core side shows its reset back, and the port takes no
 core access until the core side has shown its release. The held buses change
 only when an access is taken or served. The SDCs lose the 3250 ps bound
 from `cfg_rst_n` into `clk`, and the switch has two bounds to apply again
-instead of three (`doc/spec.rst`, Integration).
+instead of three (`doc/spec.rst`, Integration). The Liberty models give
+every path from an input straight to an output an early delay beside its
+late one, as the clock-to-output arcs had, so the switch's hold checks see
+the block's own minimum delay on `scan_out` (`runs/r20_models.rst`).
 
 Release 1.2 is commit fe1f6db (tag `v1.2`, run R16, with R17 from an empty
 folder giving the same files), release 1.1 commit 9df9a16 (tag `v1.1`, run
 R13) and release 1.0 commit b3b063d (tag `v1.0`, run R12); each stays
-buildable from its tag. R18 is not a release: no release run was made on it
-and no tag set, since its models miss their bar. Release 1.2 reordered the
-scan chains by clock leaf (`runs/r16_release.rst`), and release 1.1 keeps 6
-ps of hold at FF for the switch's flat analysis (`doc/spec.rst`, Hold
-margin).
+buildable from its tag. Release 1.2 reordered the scan chains by clock leaf
+(`runs/r16_release.rst`), and release 1.1 keeps 6 ps of hold at FF for the
+switch's flat analysis (`doc/spec.rst`, Hold margin).
 
 ## Targets and results
 
-Figures are from R18 (`runs/r18_r19_crossing.rst`) unless the row names
+Figures are from R20 (`runs/r20_models.rst`), which repeats R18's layout
+and sign-off figures (`runs/r18_r19_crossing.rst`), unless the row names
 another run; R16 is release 1.2. Timing is from `signoff` on the routed
 database with its own extraction; SRAM figures rest on the macros'
 typical-only Liberty with a 10% derate and are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, `func`, SS | >= 0 (release 1.2: >= +20 ps) | +25.7 ps (TT +313.1, FF +436.0 ps); R16 +35.1 ps | R18 |
-| Hold, `func` and `shift` | >= 0 at every corner | SS +35.8, TT +20.9, FF +8.5 ps | R18 |
-| Hold margin at FF, block alone (specification) | >= 6 ps, and >= the flat change + 2 ps | +8.5 ps; flat change 0.0 ps | R18 |
-| Flat column of two copies (own script) | hold and setup >= 0 inside both copies and on the link, SS and FF, both modes | hold at FF +8.5 ps inside, +133.9 ps on the link | R18 |
-| Setup, `shift` (200 MHz), SS | >= 0 | +2,321.3 ps | R18 |
-| Slew, every corner | <= 320 ps | SS 276.6, TT 249.9, FF 241.5 ps | R18 |
-| Throughput (bench workload) | >= 102.4 Gb/s | 102.40 Gb/s | R18 (bench) |
-| Latency (bench workload) | <= 12 cycles | 10 | R18 (bench) |
-| Clock insertion, SS / TT / FF (own script) | <= 350 ps | 320.7 / 262.1 / 230.9 ps | R18 |
-| Clock skew, SS / TT / FF (own script) | <= 80 ps | 73.2 / 64.2 / 59.7 ps | R18 |
-| Clock pin slew at TT | <= 60 ps | 53.1 ps | R18 |
-| Outline | 1.5:1, 53% starting utilization, die at most 56,688 um2 | 291.6 x 194.4 um (56,687 um2), 53.9% as routed | R18 |
-| Signal layers | M1 to M7 | M2 to M7 (M1 pin access), no router violation | R18 |
-| SLVT share (own script) | <= 35% of cells | 26.2% | R18 |
-| Scan chain links across clock leaves (own script, release 1.2) | <= 10% | 4.6% (530 of 11,610) | R18 |
-| Hold buffers (release 1.2) | <= 3,500 | 3,419; R16 2,936 | R18 |
-| Static IR drop | <= 3% per rail | VDD 0.74%, VSS 0.59% | R18 |
-| Power (workload, TT) | (reported) | 82.06 mW (R16: 82.10 mW) | R18 |
-| DRC, LVS | no class beyond a stock block's | pass; LVS by tracing (no device deck) | R18 |
-| Scan (own script) | 16 chains, every flop a scan flop | 16 of 16 chains shift, 11,626 flops | R18 |
-| Four-state reset (own script) | no unknown control output | passes | R18 |
-| Coverage | 90% lines and branches | 100% and 100% | R18 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | R18 |
-| Liberty models vs. routed STA (own script) | within 10 ps | **missed**: 11.2 / 10.7 / 10.2 ps at SS / TT / FF, on `scan_en` to `scan_out[15]` (R16: 9.2 / 8.3 / 8.0; R19: 6.5 / 5.7 / 6.5 with sign-off failing on slew) | R18 |
-| Register unit testbench (own) | every check passes at five `cfg_clk` phases | 4,449 to 4,474 checks a phase, none failed | 213691d |
-| Cells | about 50,000 placed (estimate) | 75,980: 11,626 flops, 595 clock tree, 3,419 hold buffers, 60,323 logic, 17 clock gates | R18 |
+| Setup, `func`, SS | >= 0 (release 1.2: >= +20 ps) | +25.7 ps (TT +313.1, FF +436.0 ps); R16 +35.1 ps | R20 |
+| Hold, `func` and `shift` | >= 0 at every corner | SS +35.8, TT +20.9, FF +8.5 ps | R20 |
+| Hold margin at FF, block alone (specification) | >= 6 ps, and >= the flat change + 2 ps | +8.5 ps; flat change 0.0 ps | R20 |
+| Flat column of two copies (own script) | hold and setup >= 0 inside both copies and on the link, SS and FF, both modes | hold at FF +8.5 ps inside, +133.9 ps on the link | R20 |
+| Setup, `shift` (200 MHz), SS | >= 0 | +2,321.3 ps | R20 |
+| Slew, every corner | <= 320 ps | SS 276.6, TT 249.9, FF 241.5 ps | R20 |
+| Throughput (bench workload) | >= 102.4 Gb/s | 102.40 Gb/s | R20 (bench) |
+| Latency (bench workload) | <= 12 cycles | 10 | R20 (bench) |
+| Clock insertion, SS / TT / FF (own script) | <= 350 ps | 320.7 / 262.1 / 230.9 ps | R20 |
+| Clock skew, SS / TT / FF (own script) | <= 80 ps | 73.2 / 64.2 / 59.7 ps | R20 |
+| Clock pin slew at TT | <= 60 ps | 53.1 ps | R20 |
+| Outline | 1.5:1, 53% starting utilization, die at most 56,688 um2 | 291.6 x 194.4 um (56,687 um2), 53.9% as routed | R20 |
+| Signal layers | M1 to M7 | M2 to M7 (M1 pin access), no router violation | R20 |
+| SLVT share (own script) | <= 35% of cells | 26.2% | R20 |
+| Scan chain links across clock leaves (own script, release 1.2) | <= 10% | 4.6% (530 of 11,610) | R20 |
+| Hold buffers (release 1.2) | <= 3,500 | 3,419; R16 2,936 | R20 |
+| Static IR drop | <= 3% per rail | VDD 0.74%, VSS 0.59% | R20 |
+| Power (workload, TT) | (reported) | 82.06 mW (R16: 82.10 mW) | R20 |
+| DRC, LVS | no class beyond a stock block's | pass; LVS by tracing (no device deck) | R20 |
+| Scan (own script) | 16 chains, every flop a scan flop | 16 of 16 chains shift, 11,626 flops | R20 |
+| Four-state reset (own script) | no unknown control output | passes | R20 |
+| Coverage | 90% lines and branches | 100% and 100% | R20 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | R20 |
+| Liberty models vs. routed STA (own script) | within 10 ps | 6.5 / 4.7 / 3.8 ps at SS / TT / FF (R18: 11.2 / 10.7 / 10.2 on `scan_en` to `scan_out[15]`, before the early input-to-output arcs) | R20 |
+| Register unit testbench (own) | every check passes at five `cfg_clk` phases and at `clk` periods of 1 to 16 ns | 10,290 to 24,804 checks a run in 13 runs, none failed; a 20 ns `clk` hangs (listed miss, Status) | 96e82dd |
+| Cells | about 50,000 placed (estimate) | 75,980: 11,626 flops, 595 clock tree, 3,419 hold buffers, 60,323 logic, 17 clock gates | R20 |
 
 The cell count is above the plan because of the job tags that the zero-write
 flush needs (run R01).
 
 ## Hand-off views
 
-`make handoff RUN=R18` builds the views from the final database (running
+`make handoff RUN=R20` builds the views from the final database (running
 the flow first where the build is not complete), checks them, and collects
 them in `build/handoff/` with a manifest naming the run, the commit and the
 sha256 of every file. None of them is committed. `doc/integration.rst`
 describes each file and what the copies need at the switch. To rebuild:
-`make signoff` on a clean clone (R18 took 2.5 h at 8 threads on an
-otherwise idle machine: synthesis to detailed routing 1.4 h, the ECO 0.5 h
-in one attempt, final, views, sign-off and the own scripts 0.7 h; R17 took
+`make signoff` on a clean clone (R20 took 2.7 h at 8 threads beside a
+testbench job and one CI run; R18 took 2.5 h on an otherwise idle machine,
+synthesis to detailed routing 1.4 h, the ECO 0.5 h in one attempt, final,
+views, sign-off and the own scripts 0.7 h; R17 took
 4.2 h beside other runs with a DRT-1231 restart in the ECO; detailed
 routing and the ECO's reroute peak at about 36 GB), then `make handoff
 RUN=<name>`.
@@ -127,7 +127,7 @@ numpy, and rumur for `make model`.
 | `make own-selftests` | each own target script on a bad input, which it must fail |
 | `make congestion-map` | routing congestion map of `build/pd/5_1_grt.odb` from its global route guides (`CONGESTION_DB`, `CONGESTION_BASE` for a difference), a picture and a table, no limit |
 | `make flat-column` | flat timing of two copies in a column against the block alone, at SS and FF in both modes |
-| `make handoff RUN=R18` | the hand-off views of the final database (GDS, LEF, pin order, Liberty, netlist, SPEF, SDC of each mode, scan chain view) in `build/handoff/`, checked, with a manifest |
+| `make handoff RUN=R20` | the hand-off views of the final database (GDS, LEF, pin order, Liberty, netlist, SPEF, SDC of each mode, scan chain view) in `build/handoff/`, checked, with a manifest |
 
 CI runs `.ci/run` on a clean checkout. After the packages it starts two
 halves side by side, each with its own log in `build/ci/`. The function half
@@ -169,11 +169,19 @@ holds every result and is never committed.
 Closed:
 
 - SIGNOFF PASS on the routed block in both modes from one `make signoff`
-  from a clean clone with an empty build folder (R18, commit a4077f4), with
-  every own target script but the Liberty models' accuracy passing on the
-  same database (`runs/r18_r19_crossing.rst`). Releases 1.2 (R16 and R17,
-  tag `v1.2`), 1.1 (R13, `v1.1`) and 1.0 (R12, `v1.0`) passed from clean
-  clones with empty build folders.
+  from a clean clone with an empty build folder (R20, commit a445ec2), with
+  every own target script passing on the same database
+  (`runs/r20_models.rst`). Releases 1.2 (R16 and R17, tag `v1.2`), 1.1
+  (R13, `v1.1`) and 1.0 (R12, `v1.0`) passed from clean clones with empty
+  build folders.
+- Liberty models within 6.5 / 4.7 / 3.8 ps of the block's STA (R20). R18's
+  miss (11.2 / 10.7 / 10.2 ps on the minimum delay from `scan_en` to
+  `scan_out[15]`) came from `write_timing_model`, which writes one
+  input-to-output group from the max analysis. The views now give each
+  such group early rise-only and fall-only copies, as the clock-to-output
+  arcs had (a445ec2). The spread grows with the cells on the path (5 to 11
+  ps at SS on chains 0 to 14, 17.1 ps on chain 15 behind its three
+  repeaters). R19's move of the gate is not needed and stays reverted.
 - Register crossing: the core side's handshake is reset from a
   `cfg_clk` register of the sampled `cfg_rst_n` level with a reset
   handshake back to the port, and the held write flag, address, write data
@@ -187,7 +195,7 @@ Closed:
   modules (hangs, reads of zero, writes to another job, partial masks,
   flushes) and passes on the new at five phases. Constraints and the
   sign-off configuration follow (no bound from `cfg_rst_n` into `clk`, no
-  reset crossing, two synchroniser entries), and R18 lays it out.
+  reset crossing, two synchroniser entries), and R18 and R20 lay it out.
 - Register testbench at other clock ratios (deab415 to 96e82dd):
   `make regs-test` also runs at `clk` periods of 1 to 16 ns against the 4
   ns `cfg_clk`. Each run applies two configuration resets 1 edge up to two
@@ -230,11 +238,11 @@ Closed:
   swapped flops).
 - Hold margin for the switch's flat analysis: the specification
   asks for 6 ps of hold at FF on the block alone; R13 kept +9.5 ps, R16
-  +10.1 ps and R18 keeps +8.5 ps. The flat timing of two copies in a column (`make flat-column`, in `make
+  +10.1 ps and R18 and R20 keep +8.5 ps. The flat timing of two copies in a column (`make flat-column`, in `make
   signoff`, with its selftest) reads 0.0 ps of change from the block alone
   on every listed endpoint, on release 1.0's netlist (run T12: hold at FF
   +2.9 ps), on release 1.1's (R13: +9.5 ps), on release 1.2's (R16:
-  +10.1 ps) and on R18's (+8.5 ps), and passes at SS and FF in both modes,
+  +10.1 ps) and on R18's and R20's (+8.5 ps), and passes at SS and FF in both modes,
   link included. Where release 1.0 lost its hold between
   global route (+14.6 ps) and the routed wires (+0.4 ps) is read endpoint
   by endpoint in `runs/r13_release.rst`: the clock arrivals of launch and
@@ -266,10 +274,10 @@ Closed:
   the clock tree repeat byte for byte from a clean clone (R10 to R13).
   Clock skew at SS by a smaller pin buffer on an early macro in the ECO
   (R16: 75.2 ps; R15 missed with 81.7 ps).
-- Hand-off views from `make handoff RUN=R18` with their checks (LEF
+- Hand-off views from `make handoff RUN=R20` with their checks (LEF
   against GDS, pin order, timestamp link, routed gap, scan chain view)
   passing, and the integration notes in `doc/integration.rst` with the
-  figures of R18 where it gives them (the flat column of releases 1.0 to
+  figures of R20 where it gives them (the flat column of releases 1.0 to
   1.2 from T12, R13 and R16).
 - CI in 389 s on a clean clone of commit 2bbcfbc with no HOME, beside
   R19's sign-off run (function half 302 s, flow half 384 s): the function
@@ -311,21 +319,6 @@ Open:
   the lanes, and their routed wires have 28% and 43% more capacitance than
   global route estimated. The ECO repairs it on the routed wires; a repair
   at the cause (sizing such drivers at global route) is not in release 1.2.
-- The Liberty models miss their bar on R18: 11.2 / 10.7 / 10.2 ps at SS /
-  TT / FF (limit 10), on the minimum delay from `scan_en` to
-  `scan_out[15]` only (every other arc within 6.5 / 5.4 / 6.1 ps). Chain
-  15 ends on the register port at the north edge, and its out gate, beside
-  the last flop, is 301 um from the port behind three repeaters, so the arc
-  runs up the `scan_en` tree and back (R16 and R17 read 9.2 ps on the same
-  arc, `runs/r17_readings.rst`). Attempt 1 of a fix, R19 at 2d57b26, moved
-  the gate beside its port in the ECO: the models came within 6.5 / 5.7 /
-  6.5 ps, but the wire from the last flop to the moved gate stayed
-  unbuffered, because the ECO's repair read that net with its old
-  parasitics, and sign-off failed on slew (469 ps at SS, limit 320). The
-  step was reverted (1e08e88). The next attempt turns the three repeaters
-  round to carry the flop's output to the moved gate, or estimates the
-  rewired nets before the repair; neither was run. Why the models' minimum
-  grows on a repeated wire was not read.
 - A core register access can hang after two configuration resets less
   than about four `cfg_clk` cycles apart when `clk` runs at a quarter of
   `cfg_clk` or slower. The port can take the core side's echo of the first
