@@ -1880,6 +1880,139 @@ module agg_reg_tb;
               $sformatf("clock gate enable %0d test %0d gave %0d edges", enable, test_enable, gated_rises - start));
     endtask
 
+    // Second core side for the held request case, driven straight from the test
+    reg held_reset_n = 1'b0;
+    reg held_handshake_reset_n = 1'b0;
+    reg held_request = 1'b0;
+    reg held_write = 1'b0;
+    reg [15:0] held_address = 16'h0;
+    reg [31:0] held_write_data = 32'h0;
+    wire held_in_reset;
+    wire held_acknowledge;
+    wire [31:0] held_read_data;
+    wire [511:0] held_mask;
+    wire held_flush_valid;
+    wire [3:0] held_flush_job;
+
+    agg_reg_core held_core (
+        .clk(clk),
+        .core_reset_n(held_reset_n),
+        .handshake_reset_n(held_handshake_reset_n),
+        .handshake_in_reset(held_in_reset),
+        .core_request(held_request),
+        .core_write(held_write),
+        .core_address(held_address),
+        .core_write_data(held_write_data),
+        .core_acknowledge(held_acknowledge),
+        .core_read_data(held_read_data),
+        .job_mask(held_mask),
+        .flush_valid(held_flush_valid),
+        .flush_job(held_flush_job),
+        .beat_valid(1'b0),
+        .beat_kind(3'd0)
+    );
+
+    int held_serves = 0;
+    int held_acknowledges = 0;
+    int held_flushes = 0;
+    int held_mask_changes = 0;
+    int held_read_changes = 0;
+
+    always @(posedge clk) begin
+        if (held_core.serve) begin
+            held_serves++;
+        end
+    end
+
+    always @(posedge held_acknowledge) held_acknowledges++;
+    always @(posedge held_flush_valid) held_flushes++;
+    always @(held_mask) held_mask_changes++;
+    always @(held_read_data) held_read_changes++;
+
+    // One access on the second core side with its request raised lead edges before the
+    // handshake reset ends. The core side leaves that reset through DONE, so it must treat
+    // the request as one cut by the reset and serve nothing until it falls and rises again.
+    localparam int HELD_JOB = 3;
+
+    task automatic held_request_case(input int lead, input bit write, input [31:0] data);
+        reg [31:0] old_mask;
+        reg [31:0] expected;
+        int serves;
+        int acknowledges;
+        int flushes;
+        int mask_changes;
+        int read_changes;
+        int waited;
+        bit overlapped;
+        string name;
+
+        old_mask = held_mask[32*HELD_JOB +: 32];
+        expected = write ? data : old_mask;
+        name = write ? $sformatf("write of %h to JOB_MASK[%0d], request up %0d edges before the release", data, HELD_JOB, lead)
+                     : $sformatf("read of JOB_MASK[%0d], request up %0d edges before the release", HELD_JOB, lead);
+
+        // Handshake reset with the request raised inside it
+        held_handshake_reset_n <= 1'b0;
+        repeat (4) clk_edge();
+        serves = held_serves;
+        acknowledges = held_acknowledges;
+        flushes = held_flushes;
+        mask_changes = held_mask_changes;
+        read_changes = held_read_changes;
+
+        held_write <= write;
+        held_address <= ADDR_MASK + 16'(4 * HELD_JOB);
+        held_write_data <= write ? data : $urandom;
+        repeat (4 - lead) clk_edge();
+        held_request <= 1'b1;
+        repeat (lead) clk_edge();
+        held_handshake_reset_n <= 1'b1;
+
+        // The next edge is the first that the handshake runs out of reset
+        overlapped = 1'b0;
+        for (int i = 0; i < 4 && !overlapped; i++) begin
+            clk_edge();
+            overlapped = held_core.handshake_reset_synced_n;
+        end
+        check(overlapped && held_core.request_synced,
+              $sformatf("%s: request not seen high as the handshake reset ended", name));
+
+        // Request still up, then down
+        repeat (8) clk_edge();
+        check(held_serves == serves && held_acknowledges == acknowledges && held_flushes == flushes
+              && held_mask_changes == mask_changes && held_read_changes == read_changes,
+              $sformatf("%s: %0d serves, %0d acknowledges, %0d flushes, %0d mask and %0d read data changes while the request stayed up",
+                        name, held_serves - serves, held_acknowledges - acknowledges, held_flushes - flushes,
+                        held_mask_changes - mask_changes, held_read_changes - read_changes));
+        held_request <= 1'b0;
+        repeat (6) clk_edge();
+        check(held_serves == serves && !held_acknowledge && held_flushes == flushes
+              && held_mask[32*HELD_JOB +: 32] == old_mask,
+              $sformatf("%s: %0d serves, acknowledge %b and JOB_MASK[%0d] %h with the request down again",
+                        name, held_serves - serves, held_acknowledge, HELD_JOB, held_mask[32*HELD_JOB +: 32]));
+
+        // Raised again, served exactly once
+        held_request <= 1'b1;
+        waited = 0;
+        while (!held_acknowledge && waited < 20) begin
+            clk_edge();
+            waited++;
+        end
+        repeat (4) clk_edge();
+        check(held_serves - serves == 1 && held_acknowledges - acknowledges == 1
+              && held_flushes - flushes == ((write && data == 32'h0) ? 1 : 0),
+              $sformatf("%s: %0d serves, %0d acknowledges and %0d flushes after the request rose again",
+                        name, held_serves - serves, held_acknowledges - acknowledges, held_flushes - flushes));
+        check(held_mask[32*HELD_JOB +: 32] == expected && held_read_data == (write ? 32'h0 : old_mask),
+              $sformatf("%s: JOB_MASK[%0d] %h and read data %h, expected %h and %h", name, HELD_JOB,
+                        held_mask[32*HELD_JOB +: 32], held_read_data, expected, write ? 32'h0 : old_mask));
+        held_request <= 1'b0;
+        repeat (6) clk_edge();
+        check(!held_acknowledge && held_serves - serves == 1,
+              $sformatf("%s: acknowledge %b and %0d serves after the request fell", name, held_acknowledge,
+                        held_serves - serves));
+    endtask
+
     // Tests
     reg [31:0] value;
     reg [31:0] count_before [1:6];
@@ -2253,6 +2386,16 @@ module agg_reg_tb;
             cfg_cycles(4);
         end else begin
             $display("directed, unsampled cfg reset, cfg reset at core reset release, cut access acknowledge and status age run at the plan's periods only");
+        end
+
+        // Request held over the end of the handshake reset, on the second core side
+        begin_section("held request");
+        held_reset_n <= 1'b1;
+        clk_edge();
+        for (int lead = 0; lead <= 3; lead++) begin
+            held_request_case(lead, 1'b1, {$urandom} | 32'h1);
+            held_request_case(lead, 1'b0, 32'h0);
+            held_request_case(lead, 1'b1, 32'h0);
         end
 
         // Two cfg resets close together, then a core read and write at once
