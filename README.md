@@ -210,9 +210,19 @@ Closed:
   tree (the `core_ready` gate removed, a held address cleared at reset, a
   three-stage acknowledge synchronizer, `core_ready` not waiting for the
   echo, a late serve after a core reset) were each caught. A flush one
-  cycle longer is caught only at other ratios, an echo one or two stages
-  early only by the echo-timing monitor, and a core side that leaves its
-  handshake reset to idle instead of done by no check.
+  cycle longer is caught only at other ratios, and an echo one or two
+  stages early only by the echo-timing monitor.
+- Held request case (c922f20): at these ratios no request reaches the
+  core side through the port on the edge at which it leaves its handshake
+  reset, so `make regs-test` also drives a second `agg_reg_core` straight
+  from the testbench. Its request is raised 0 to 3 `clk` edges before the
+  handshake reset is released, for a write, a read and a zero write. The
+  core side must write no mask, raise no acknowledge and flush nothing
+  until the request has fallen and risen again, and must then serve it
+  once. This adds 72 checks to each run, and the thirteen runs now take
+  10,363 to 24,859 checks each, none failed. A copy of the RTL whose core
+  side leaves that reset to idle instead of done, which passed every other
+  check, fails 48 of the 72 in every run.
 - Interface documents: the end-host's completion rule, the
   reach of `STATUS.CORE_RESET` and its lag, the NaN of a first block, which
   blocks can still evict a slot of an ending job, the uncounted beat at a
