@@ -75,7 +75,7 @@ typical-only Liberty with a 10% derate and are estimates.
 | Coverage | 90% lines and branches | 100% and 100% | R20 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | R20 |
 | Liberty models vs. routed STA (own script) | within 10 ps | 6.5 / 4.7 / 3.8 ps at SS / TT / FF (R18: 11.2 / 10.7 / 10.2 on `scan_en` to `scan_out[15]`, before the early input-to-output arcs) | R20 |
-| Register unit testbench (own) | every check passes at five `cfg_clk` phases and at `clk` periods of 1 to 16 ns | 10,290 to 24,804 checks a run in 13 runs, none failed; a 20 ns `clk` hangs (listed miss, Status) | 96e82dd |
+| Register unit testbench (own) | every check passes at five `cfg_clk` phases and at `clk` periods of 1 to 16 ns | 10,363 to 24,859 checks a run in 13 runs, none failed; a 20 ns `clk` hangs (listed miss, Status) | c11fa1a |
 | Cells | about 50,000 placed (estimate) | 75,980: 11,626 flops, 595 clock tree, 3,419 hold buffers, 60,323 logic, 17 clock gates | R20 |
 
 The cell count is above the plan because of the job tags that the zero-write
@@ -212,7 +212,7 @@ Closed:
   echo, a late serve after a core reset) were each caught. A flush one
   cycle longer is caught only at other ratios, and an echo one or two
   stages early only by the echo-timing monitor.
-- Held request case (c922f20): at these ratios no request reaches the
+- Held request case (c11fa1a): at these ratios no request reaches the
   core side through the port on the edge at which it leaves its handshake
   reset, so `make regs-test` also drives a second `agg_reg_core` straight
   from the testbench. Its request is raised 0 to 3 `clk` edges before the
