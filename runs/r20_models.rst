@@ -97,6 +97,33 @@ insertion 320.7 / 262.1 / 230.9 ps and skew 73.2 / 64.2 / 59.7 ps, SLVT
 26.2%, links across clock leaves 4.6%, scan-sim 16 of 16, flat column 0.0
 ps of change.
 
+Release 1.3
+-----------
+
+Commit 9e1e234 adds this record and the documents to a445ec2 and changes no
+stage input. In R20's clone at 9e1e234, ``signoff run
+signoff/prion_agg.toml --release -j 8 --out build/signoff/release`` took
+1,126 s:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS prion_agg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The report gives release true and nothing left out. ``make handoff
+RUN=R20`` at the same commit wrote 18 files and passed its five checks:
+
+.. code-block:: text
+
+   lef_gds_compare: PASS
+   pin_order_check: PASS, 1146 pins in order
+   FF     hold                303.2          128.0             8.0     167.2  u_lower/ts_in[18]
+   timestamp_path: PASS
+   column_route: gap 10.8 um, 166 nets, 0 unrouted, 0 router violations
+   scan_view_check: PASS
+
+Tag ``v1.3`` is on 9e1e234.
+
 Not checked
 -----------
 

@@ -216,7 +216,7 @@ ps, area is standard cells plus macros.
      - 0
      - 30,300
    * - R20
-     - a445ec2 (early groups for the models' input-to-output arcs), clean clone, empty build folder
+     - a445ec2 (early groups for the models' input-to-output arcs), clean clone, empty build folder; release 1.3 at 9e1e234
      - sign-off: SIGNOFF PASS, ``make signoff`` passes; layout repeats R18 (same netlist, SPEF but its date, GDS equal by ``strmcmp``); models within 6.5 / 4.7 / 3.8 ps (``runs/r20_models.rst``)
      - +25.7
      - 0

@@ -34,7 +34,11 @@ every path from an input straight to an output an early delay beside its
 late one, as the clock-to-output arcs had, so the switch's hold checks see
 the block's own minimum delay on `scan_out` (`runs/r20_models.rst`).
 
-Release 1.2 is commit fe1f6db (tag `v1.2`, run R16, with R17 from an empty
+Release 1.3 is commit 9e1e234 (tag `v1.3`, run R20): `signoff run
+signoff/prion_agg.toml --release -j 8` there gave SIGNOFF PASS, 29 checks
+passed with the run record, release true and nothing left out (03:05 to
+03:24 UTC, 1,126 s), and `make handoff RUN=R20` passed its five view
+checks. Release 1.2 is commit fe1f6db (tag `v1.2`, run R16, with R17 from an empty
 folder giving the same files), release 1.1 commit 9df9a16 (tag `v1.1`, run
 R13) and release 1.0 commit b3b063d (tag `v1.0`, run R12); each stays
 buildable from its tag. Release 1.2 reordered the scan chains by clock leaf
@@ -171,7 +175,8 @@ Closed:
 - SIGNOFF PASS on the routed block in both modes from one `make signoff`
   from a clean clone with an empty build folder (R20, commit a445ec2), with
   every own target script passing on the same database
-  (`runs/r20_models.rst`). Releases 1.2 (R16 and R17, tag `v1.2`), 1.1
+  (`runs/r20_models.rst`), and release 1.3 at 9e1e234 (tag `v1.3`) from
+  `signoff run --release`. Releases 1.2 (R16 and R17, tag `v1.2`), 1.1
   (R13, `v1.1`) and 1.0 (R12, `v1.0`) passed from clean clones with empty
   build folders.
 - Liberty models within 6.5 / 4.7 / 3.8 ps of the block's STA (R20). R18's
@@ -284,9 +289,10 @@ Closed:
   the clock tree repeat byte for byte from a clean clone (R10 to R13).
   Clock skew at SS by a smaller pin buffer on an early macro in the ECO
   (R16: 75.2 ps; R15 missed with 81.7 ps).
-- Hand-off views from `make handoff RUN=R20` with their checks (LEF
-  against GDS, pin order, timestamp link, routed gap, scan chain view)
-  passing, and the integration notes in `doc/integration.rst` with the
+- Hand-off views from `make handoff RUN=R20` at 9e1e234 (18 files) with
+  their checks passing: LEF against GDS, pin order (1,146 pins), timestamp
+  link (hold at FF +167.2 ps, setup at SS +728.6 ps), routed gap (166
+  nets, no violation) and scan chain view (11,626 flops), and the integration notes in `doc/integration.rst` with the
   figures of R20 where it gives them (the flat column of releases 1.0 to
   1.2 from T12, R13 and R16).
 - CI in 389 s on a clean clone of commit 2bbcfbc with no HOME, beside
