@@ -295,9 +295,10 @@ Closed:
   nets, no violation) and scan chain view (11,626 flops), and the integration notes in `doc/integration.rst` with the
   figures of R20 where it gives them (the flat column of releases 1.0 to
   1.2 from T12, R13 and R16).
-- CI in 389 s on a clean clone of commit 2bbcfbc with no HOME, beside
-  R19's sign-off run (function half 302 s, flow half 384 s): the function
-  half (`make -k test`) beside the flow half through placement without its
+- CI in 268 s on a clean clone of commit 0b1e141 with no HOME on an
+  otherwise idle machine (function half 253 s, flow half 266 s), and in
+  355 s on one of d4c637f beside R20's detailed route: the function half
+  (`make -k test`) beside the flow half through placement without its
   timing-driven mode.
 - OWN-3: the hash pair is kept. A pair that reaches every slot pair moved
   evictions by -2% to +4% and forwards by -8% to +17% on the reference model,
