@@ -168,6 +168,20 @@ outcome on the design as it stands, with the run that gave it.
      - bench ``lookup`` (fails on the previous RTL); model test; slot
        protocol model mutant ``shadow_clear``
      - bench passes (R05)
+   * - OWN-5
+     - Two configuration resets about 22 to 27 ``cfg_clk`` edges apart with
+       ``clk`` at 20 ns against a 4 ns ``cfg_clk``. The port takes the
+       core side's echo of the first reset for the release of the second,
+       and its request reaches the core side on the edge at which the core
+       side leaves its second reset, so the access is never answered.
+     - low
+     - None in the RTL. The switch must keep ``clk`` faster than a quarter
+       of ``cfg_clk`` (``spec.rst``, Clocks and resets). A reset bit that
+       toggles and returns with the echo would remove the case.
+     - register unit test at ``clk`` periods of 1 to 16 ns
+       (``regs-test``) and 20 ns (``regs-slow-core``)
+     - open. 1 to 16 ns pass (c11fa1a); 20 ns hangs 24 of 1,344
+       double-reset cases
 
 Hash pair measurement
 ---------------------
